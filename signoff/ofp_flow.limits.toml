@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: 1639.20 x 1171.80 um, which 52% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 1921000

@@ -87,3 +87,9 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# Outline at RTL freeze: the bounding box of the L, 5019.84 x 2509.92 um,
+# which four partitions at 52% utilization, two channels and the margins give
+[[goal]]
+figure = "die_area_um2"
+max = 12600000
