@@ -651,6 +651,55 @@ raises ``st_bist_done`` (and ``st_bist_fail`` on a miscompare), clears the
 banks again and raises ``st_clear_done``. ``st_bist_done`` and
 ``st_bist_fail`` stay until the next test or reset.
 
+Queues and flow control
+-----------------------
+
+``ev_ready`` falls only when an event cannot move on, never to drop one. The
+queues on the way are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Places
+     - Held by
+   * - Input register and its skid register, hot-pixel filter register
+     - 3
+     - every accepted event
+   * - Router buffer of each partition, with its output register
+     - 16 + 1
+     - every owned event and copy of that partition
+   * - Partition queue (behind the partition's input register)
+     - 16
+     - every owned event and copy; the partition's ``in_ready`` falls early
+       enough that the event already on its way still finds a place
+   * - Result tag queue of each partition, in the top
+     - 64
+     - every owned event, from the router until its result is merged
+   * - Partition result queue
+     - 8
+     - every owned event, from the start of its slot until its result leaves
+       the partition
+
+A partition starts an event every three cycles, an owned one only while its
+result queue has a free place. Results leave the partition one every two
+cycles at most. The top merges them as they come: a result without flow is
+retired with its tag at once, and results with flow are written into the
+accumulator one a cycle, in turn over the partitions. ``tn_tready`` never holds
+results: a tensor that waits for the stream keeps its bank occupied, and
+events wait only under the bank rule of Time slices.
+
+With the design empty and running, and an event of one partition's own rows
+(no copy) offered in every cycle, exactly 52 events are accepted before
+``ev_ready`` first falls. By then the partition has started 16 of them, and
+the others fill its queue, the router's buffer and the registers between.
+After that one event is accepted every three cycles.
+
+At the sustained workload, events spread evenly over the sensor, each
+partition receives about 0.26 events a cycle and serves one every three
+cycles. The design plan ("Queues on the event and result paths") derives the
+depths above from that load.
+
 Latency
 -------
 

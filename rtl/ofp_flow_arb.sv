@@ -14,10 +14,14 @@ module ofp_flow_arb (
   output logic             result_bank,
   output logic [9:0]       result_tile,
   output logic             result_flow,
-  output logic [31:0]      result_value
+  output logic [31:0]      result_value,
+  output logic [1:0][2:0]  retired
 );
 
-  localparam int TAGS = 32;
+  // Every owned event holds a tag from the router's take until its result: up to 16 in the router's
+  // buffer, 2 in its output register and the partition's input register, 16 in the partition's queue,
+  // 8 from the slot to the result queue's head, and 4 on the way back, 46 in all
+  localparam int TAGS = 64;
 
   logic [3:0]        tag_pending;
   logic [10:0]       tag_pending_data;
@@ -25,6 +29,8 @@ module ofp_flow_arb (
   logic [3:0][32:0]  head_data;
   logic [3:0][10:0]  tag_head;
   logic [3:0]        tag_empty;
+  logic [3:0]        head_flow;
+  logic [3:0]        retire;
   logic [3:0]        grant;
   logic [1:0]        granted;
   logic [1:0]        last_granted;
@@ -49,12 +55,12 @@ module ofp_flow_arb (
     logic        second_valid_next;
     logic [32:0] second_data;
     logic [10:0] tags [TAGS];
-    logic [4:0]  tag_write;
-    logic [4:0]  tag_read;
-    logic [5:0]  tag_count;
+    logic [5:0]  tag_write;
+    logic [5:0]  tag_read;
+    logic [6:0]  tag_count;
 
     assign push = part_out_valid[part] & part_out_ready[part];
-    assign pop  = grant[part];
+    assign pop  = grant[part] | retire[part];
 
     // Input register and its second entry
     assign second_valid_next = (head_valid[part] & !pop) ? (second_valid | push) : (second_valid & push);
@@ -90,12 +96,12 @@ module ofp_flow_arb (
         tag_count <= '0;
       end else begin
         if (tag_pending[part]) begin
-          tag_write <= tag_write + 5'd1;
+          tag_write <= tag_write + 6'd1;
         end
         if (pop) begin
-          tag_read <= tag_read + 5'd1;
+          tag_read <= tag_read + 6'd1;
         end
-        tag_count <= tag_count + 6'(tag_pending[part]) - 6'(pop);
+        tag_count <= tag_count + 7'(tag_pending[part]) - 7'(pop);
       end
     end
 
@@ -106,24 +112,29 @@ module ofp_flow_arb (
     end
 
     assign tag_head[part]  = tags[tag_read];
-    assign tag_empty[part] = (tag_count == 6'd0) & !tag_pending[part];
-    assign tag_room[part]  = (tag_count + 6'(tag_pending[part])) < 6'd32;
+    assign tag_empty[part] = (tag_count == 7'd0) & !tag_pending[part];
+    assign tag_room[part]  = (tag_count + 7'(tag_pending[part])) < 7'(TAGS);
+
+    // A result without flow needs no accumulator update: retire it with its tag at once, so that only
+    // results with flow share the accumulator's one update a cycle
+    assign head_flow[part] = head_valid[part] & head_data[part][32];
+    assign retire[part]    = head_valid[part] & !head_data[part][32];
 
     // Check that every result has its tag
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(pop & (tag_count == 6'd0)))
+        assert (!(pop & (tag_count == 7'd0)))
           else $error("flow_arb: result of partition %0d without a tag", part);
       end
     end
   end
 
-  // Round robin over the four inputs
+  // Round robin over the inputs whose result has flow
   always_comb begin
     grant   = '0;
     granted = last_granted;
     for (int step = 1; step <= 4; step++) begin
-      if ((grant == '0) & head_valid[2'(last_granted + 2'(step))]) begin
+      if ((grant == '0) & head_flow[2'(last_granted + 2'(step))]) begin
         grant[2'(last_granted + 2'(step))] = 1'b1;
         granted                            = 2'(last_granted + 2'(step));
       end
@@ -134,10 +145,15 @@ module ofp_flow_arb (
     if (!rst_n) begin
       last_granted <= '0;
       result_valid <= 1'b0;
+      retired      <= '0;
     end else begin
       result_valid <= |grant;
       if (|grant) begin
         last_granted <= granted;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        retired[bank] <= 3'(retire[0] & (tag_head[0][10] == 1'(bank))) + 3'(retire[1] & (tag_head[1][10] == 1'(bank)))
+                       + 3'(retire[2] & (tag_head[2][10] == 1'(bank))) + 3'(retire[3] & (tag_head[3][10] == 1'(bank)));
       end
     end
   end

@@ -133,39 +133,69 @@ module ofp_router (
 
   assign idle = part_in_valid == 4'b0000;
 
-  // Partition buffers, an output register and a skid register each
+  // Partition buffers: a 16-entry queue ahead of each output register. A partition takes an event every
+  // three cycles and receives about 0.26 a cycle at the sustained workload, so its queue and this one
+  // together absorb the bursts (design plan, "Queues on the event and result paths").
+  localparam int BUFFER_DEPTH = 16;
+
   for (genvar part = 0; part < 4; part++) begin : g_part
     logic        push;
     logic [31:0] push_data;
     logic        pop;
-    logic        skid_valid;
-    logic [31:0] skid_data;
+    logic        load;
+    logic        from_buffer;
+    logic        store;
+    logic [31:0] entries [BUFFER_DEPTH];
+    logic [3:0]  write_pointer;
+    logic [3:0]  read_pointer;
+    logic [4:0]  count;
 
     assign push      = take & !event_count & ((stripe == 2'(part)) | (copy & (copy_stripe == 2'(part))));
     assign push_data = (stripe == 2'(part)) ? owned_word : copy_word;
     assign pop       = part_in_valid[part] & part_in_ready[part];
 
-    assign buffer_room[part] = !skid_valid;
+    // The output register takes a word when it is empty or handed over: the oldest queued one, else the
+    // new one directly
+    assign load        = pop | !part_in_valid[part];
+    assign from_buffer = load & (count != 5'd0);
+    assign store       = push & !(load & (count == 5'd0));
+
+    assign buffer_room[part] = !count[4];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         part_in_valid[part] <= 1'b0;
-        skid_valid          <= 1'b0;
-      end else if (pop | !part_in_valid[part]) begin
-        part_in_valid[part] <= skid_valid | push;
-        skid_valid          <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
+        write_pointer       <= '0;
+        read_pointer        <= '0;
+        count               <= '0;
+      end else begin
+        if (load) begin
+          part_in_valid[part] <= (count != 5'd0) | push;
+        end
+        if (store) begin
+          write_pointer <= write_pointer + 4'd1;
+        end
+        if (from_buffer) begin
+          read_pointer <= read_pointer + 4'd1;
+        end
+        count <= count + 5'(store) - 5'(from_buffer);
       end
     end
 
-    // Load the skid register whenever it may be needed, so that its enable does not wait for the take.
     always_ff @(posedge clk) begin
-      if (pop | !part_in_valid[part]) begin
-        part_in_data[part] <= skid_valid ? skid_data : push_data;
+      if (load) begin
+        part_in_data[part] <= (count != 5'd0) ? entries[read_pointer] : push_data;
       end
-      if (part_in_valid[part] & !pop & !skid_valid) begin
-        skid_data <= push_data;
+      if (store) begin
+        entries[write_pointer] <= push_data;
+      end
+    end
+
+    // Check that no word is pushed into a full queue
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(store & count[4]))
+          else $error("router: partition %0d buffer overrun", part);
       end
     end
   end

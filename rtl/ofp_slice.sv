@@ -14,6 +14,7 @@ module ofp_slice (
   output logic        event_count,
   input  logic        take,
   input  logic [1:0]  update_done,
+  input  logic [1:0][2:0] retired,
   output logic        stream_ready,
   output logic        stream_bank,
   output logic [23:0] stream_index,
@@ -38,7 +39,7 @@ module ofp_slice (
   logic [1:0]  bank_count;
   logic [23:0] bank_index [2];
   logic [31:0] bank_start [2];
-  logic [7:0]  bank_pending [2];
+  logic [9:0]  bank_pending [2];
   logic        head;
 
   typedef enum logic [2:0] {
@@ -190,7 +191,8 @@ module ofp_slice (
             bank_occupied[bank] <= 1'b0;
           end
         end
-        bank_pending[bank] <= bank_pending[bank] + 8'(take & (target_bank == 1'(bank))) - 8'(update_done[bank]);
+        bank_pending[bank] <= bank_pending[bank] + 10'(take & (target_bank == 1'(bank))) - 10'(update_done[bank])
+                              - 10'(retired[bank]);
       end
     end
 
@@ -294,7 +296,7 @@ module ofp_slice (
   end
 
   // Stream the oldest bank once its slice is complete
-  assign stream_ready = bank_occupied[head] & bank_closed[head] & (bank_pending[head] == 8'd0);
+  assign stream_ready = bank_occupied[head] & bank_closed[head] & (bank_pending[head] == 10'd0);
   assign stream_bank  = head;
   assign stream_index = bank_index[head];
   assign stream_start = bank_start[head];
@@ -308,7 +310,7 @@ module ofp_slice (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int bank = 0; bank < 2; bank++) begin
-        assert (!(update_done[bank] & (bank_pending[bank] == 8'd0)))
+        assert ((10'(update_done[bank]) + 10'(retired[bank])) <= bank_pending[bank])
           else $error("slice: bank %0d completes an update it does not expect", bank);
       end
       assert (!(take & opening & bank_occupied[target_bank]))

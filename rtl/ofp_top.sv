@@ -144,6 +144,7 @@ module ofp_top #(
   logic        result_flow;
   logic [31:0] result_value;
   logic [1:0]  update_done;
+  logic [1:0][2:0] retired;
   logic [31:0] read_data [2];
   logic        memory_busy;
   logic        accum_idle;
@@ -327,6 +328,7 @@ module ofp_top #(
     .event_count      (event_count),
     .take             (take),
     .update_done      (update_done),
+    .retired          (retired),
     .stream_ready     (slice_ready),
     .stream_bank      (slice_bank),
     .stream_index     (slice_record_index),
@@ -641,10 +643,11 @@ module ofp_top #(
     .result_bank      (result_bank),
     .result_tile      (result_tile),
     .result_flow      (result_flow),
-    .result_value     (result_value)
+    .result_value     (result_value),
+    .retired          (retired)
   );
 
-  assign traffic_idle = partitions_empty & !result_valid & !count_valid & accum_idle & !stream_active;
+  assign traffic_idle = partitions_empty & !result_valid & (retired == '0) & !count_valid & accum_idle & !stream_active;
 
   ofp_accum u_accum (
     .clk                 (clk),
