@@ -667,15 +667,16 @@ queues on the way are these:
      - 3
      - every accepted event
    * - Router buffer of each partition, with its output register
-     - 16 + 1
+     - 12 + 1
      - every owned event and copy of that partition
    * - Partition queue (behind the partition's input register)
      - 16
      - every owned event and copy; the partition's ``in_ready`` falls early
        enough that the event already on its way still finds a place
    * - Result tag queue of each partition, in the top
-     - 64
-     - every owned event, from the router until its result is merged
+     - 32
+     - every owned event, from its router output register until its result is
+       merged
    * - Partition result queue
      - 8
      - every owned event, from the start of its slot until its result leaves
@@ -690,8 +691,8 @@ results: a tensor that waits for the stream keeps its bank occupied, and
 events wait only under the bank rule of Time slices.
 
 With the design empty and running, and an event of one partition's own rows
-(no copy) offered in every cycle, exactly 52 events are accepted before
-``ev_ready`` first falls. By then the partition has started 16 of them, and
+(no copy) offered in every cycle, exactly 46 events are accepted before
+``ev_ready`` first falls. By then the partition has started some of them, and
 the others fill its queue, the router's buffer and the registers between.
 After that one event is accepted every three cycles.
 

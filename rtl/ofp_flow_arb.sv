@@ -7,7 +7,7 @@ module ofp_flow_arb (
   output logic [3:0]       part_out_ready,
   input  logic [3:0][32:0] part_out_data,
   input  logic [3:0]       tag_push,
-  input  logic [10:0]      tag_data,
+  input  logic [3:0][10:0] tag_data,
   output logic [3:0]       tag_room,
   output logic             partitions_empty,
   output logic             result_valid,
@@ -18,13 +18,10 @@ module ofp_flow_arb (
   output logic [1:0][2:0]  retired
 );
 
-  // Every owned event holds a tag from the router's take until its result: up to 16 in the router's
-  // buffer, 2 in its output register and the partition's input register, 16 in the partition's queue,
-  // 8 from the slot to the result queue's head, and 4 on the way back, 46 in all
-  localparam int TAGS = 64;
+  localparam int TAGS = 32;
 
   logic [3:0]        tag_pending;
-  logic [10:0]       tag_pending_data;
+  logic [3:0][10:0]  tag_pending_data;
   logic [3:0]        head_valid;
   logic [3:0][32:0]  head_data;
   logic [3:0][10:0]  tag_head;
@@ -55,9 +52,9 @@ module ofp_flow_arb (
     logic        second_valid_next;
     logic [32:0] second_data;
     logic [10:0] tags [TAGS];
-    logic [5:0]  tag_write;
-    logic [5:0]  tag_read;
-    logic [6:0]  tag_count;
+    logic [4:0]  tag_write;
+    logic [4:0]  tag_read;
+    logic [5:0]  tag_count;
 
     assign push = part_out_valid[part] & part_out_ready[part];
     assign pop  = grant[part] | retire[part];
@@ -96,24 +93,24 @@ module ofp_flow_arb (
         tag_count <= '0;
       end else begin
         if (tag_pending[part]) begin
-          tag_write <= tag_write + 6'd1;
+          tag_write <= tag_write + 5'd1;
         end
         if (pop) begin
-          tag_read <= tag_read + 6'd1;
+          tag_read <= tag_read + 5'd1;
         end
-        tag_count <= tag_count + 7'(tag_pending[part]) - 7'(pop);
+        tag_count <= tag_count + 6'(tag_pending[part]) - 6'(pop);
       end
     end
 
     always_ff @(posedge clk) begin
       if (tag_pending[part]) begin
-        tags[tag_write] <= tag_pending_data;
+        tags[tag_write] <= tag_pending_data[part];
       end
     end
 
     assign tag_head[part]  = tags[tag_read];
-    assign tag_empty[part] = (tag_count == 7'd0) & !tag_pending[part];
-    assign tag_room[part]  = (tag_count + 7'(tag_pending[part])) < 7'(TAGS);
+    assign tag_empty[part] = (tag_count == 6'd0) & !tag_pending[part];
+    assign tag_room[part]  = (tag_count + 6'(tag_pending[part])) < 6'(TAGS);
 
     // A result without flow needs no accumulator update: retire it with its tag at once, so that only
     // results with flow share the accumulator's one update a cycle
@@ -123,7 +120,7 @@ module ofp_flow_arb (
     // Check that every result has its tag
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(pop & (tag_count == 7'd0)))
+        assert (!(pop & (tag_count == 6'd0)))
           else $error("flow_arb: result of partition %0d without a tag", part);
       end
     end

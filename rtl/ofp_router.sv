@@ -15,7 +15,7 @@ module ofp_router (
   output logic             take,
   input  logic [3:0]       tag_room,
   output logic [3:0]       tag_push,
-  output logic [10:0]      tag_data,
+  output logic [3:0][10:0] tag_data,
   output logic             count_valid,
   output logic             count_bank,
   output logic [9:0]       count_tile,
@@ -41,6 +41,7 @@ module ofp_router (
   logic [31:0] owned_word;
   logic [31:0] copy_word;
   logic [3:0]  buffer_room;
+  logic [3:0]  buffer_empty;
   logic        flow_ready;
 
   logic [1:0]  frame_bits;
@@ -106,14 +107,8 @@ module ofp_router (
   assign copy_word    = {1'b0, copy_row, cell_x, stamp};
 
   // Take the event when every queue it needs has room
-  assign flow_ready = buffer_room[stripe] & tag_room[stripe] & (!copy | buffer_room[copy_stripe]);
+  assign flow_ready = buffer_room[stripe] & (!copy | buffer_room[copy_stripe]);
   assign take       = event_go & !route_hold & (event_count | flow_ready);
-
-  // Tag of the owned event
-  for (genvar part = 0; part < 4; part++) begin : g_tag
-    assign tag_push[part] = take & !event_count & (stripe == 2'(part));
-  end
-  assign tag_data = {event_bank, tile};
 
   // Count increment
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,36 +126,47 @@ module ofp_router (
     end
   end
 
-  assign idle = part_in_valid == 4'b0000;
+  assign idle = (part_in_valid == 4'b0000) & (buffer_empty == 4'b1111);
 
-  // Partition buffers: a 16-entry queue ahead of each output register. A partition takes an event every
-  // three cycles and receives about 0.26 a cycle at the sustained workload, so its queue and this one
-  // together absorb the bursts (design plan, "Queues on the event and result paths").
-  localparam int BUFFER_DEPTH = 16;
+  // Partition buffers: a 12-entry queue ahead of each output register, each owned word with its tag.
+  // A partition takes an event every three cycles and receives about 0.26 a cycle at the sustained
+  // workload, so its queue and this one together absorb the bursts.
+  localparam int BUFFER_DEPTH = 12;
 
   for (genvar part = 0; part < 4; part++) begin : g_part
     logic        push;
-    logic [31:0] push_data;
+    logic [42:0] push_entry;
     logic        pop;
+    logic        free;
+    logic        buffered;
+    logic [42:0] head_entry;
     logic        load;
     logic        from_buffer;
+    logic        bypass;
     logic        store;
-    logic [31:0] entries [BUFFER_DEPTH];
+    logic [42:0] entries [BUFFER_DEPTH];
     logic [3:0]  write_pointer;
     logic [3:0]  read_pointer;
-    logic [4:0]  count;
+    logic [3:0]  count;
 
-    assign push      = take & !event_count & ((stripe == 2'(part)) | (copy & (copy_stripe == 2'(part))));
-    assign push_data = (stripe == 2'(part)) ? owned_word : copy_word;
-    assign pop       = part_in_valid[part] & part_in_ready[part];
+    assign push       = take & !event_count & ((stripe == 2'(part)) | (copy & (copy_stripe == 2'(part))));
+    assign push_entry = (stripe == 2'(part)) ? {event_bank, tile, owned_word} : {11'd0, copy_word};
+    assign pop        = part_in_valid[part] & part_in_ready[part];
 
-    // The output register takes a word when it is empty or handed over: the oldest queued one, else the
-    // new one directly
-    assign load        = pop | !part_in_valid[part];
-    assign from_buffer = load & (count != 5'd0);
-    assign store       = push & !(load & (count == 5'd0));
+    // The output register takes the oldest queued word, else the new one, once it is free. An owned word
+    // also needs a place in its partition's tag queue, which it takes as it leaves.
+    assign free        = pop | !part_in_valid[part];
+    assign buffered    = count != 4'd0;
+    assign head_entry  = buffered ? entries[read_pointer] : push_entry;
+    assign load        = free & (buffered | push) & (tag_room[part] | !head_entry[31]);
+    assign from_buffer = load & buffered;
+    assign bypass      = load & !buffered;
+    assign store       = push & !bypass;
 
-    assign buffer_room[part] = !count[4];
+    assign buffer_room[part]  = count < 4'(BUFFER_DEPTH);
+    assign buffer_empty[part] = !buffered;
+    assign tag_push[part]     = load & head_entry[31];
+    assign tag_data[part]     = head_entry[42:32];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -169,32 +175,32 @@ module ofp_router (
         read_pointer        <= '0;
         count               <= '0;
       end else begin
-        if (load) begin
-          part_in_valid[part] <= (count != 5'd0) | push;
+        if (free) begin
+          part_in_valid[part] <= load;
         end
         if (store) begin
-          write_pointer <= write_pointer + 4'd1;
+          write_pointer <= (write_pointer == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
         end
         if (from_buffer) begin
-          read_pointer <= read_pointer + 4'd1;
+          read_pointer <= (read_pointer == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
         end
-        count <= count + 5'(store) - 5'(from_buffer);
+        count <= count + 4'(store) - 4'(from_buffer);
       end
     end
 
     always_ff @(posedge clk) begin
       if (load) begin
-        part_in_data[part] <= (count != 5'd0) ? entries[read_pointer] : push_data;
+        part_in_data[part] <= head_entry[31:0];
       end
       if (store) begin
-        entries[write_pointer] <= push_data;
+        entries[write_pointer] <= push_entry;
       end
     end
 
     // Check that no word is pushed into a full queue
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(store & count[4]))
+        assert (!(store & (count == 4'(BUFFER_DEPTH))))
           else $error("router: partition %0d buffer overrun", part);
       end
     end

@@ -99,7 +99,7 @@ module ofp_top #(
   logic        take;
   logic [3:0]  tag_room;
   logic [3:0]  tag_push;
-  logic [10:0] tag_data;
+  logic [3:0][10:0] tag_data;
   logic        count_valid;
   logic        count_bank;
   logic [9:0]  count_tile;
@@ -257,7 +257,7 @@ module ofp_top #(
     .part_clear_done    (part_clear_done),
     .part_bist_done     (part_bist_done),
     .flow_drained       (flow_drained),
-    .partitions_empty   (partitions_empty),
+    .partitions_empty   (partitions_empty & router_idle),
     .flow_ok            (flow_ok),
     .close_request      (close_request),
     .route_hold         (route_hold),
@@ -647,7 +647,8 @@ module ofp_top #(
     .retired          (retired)
   );
 
-  assign traffic_idle = partitions_empty & !result_valid & (retired == '0) & !count_valid & accum_idle & !stream_active;
+  assign traffic_idle = partitions_empty & router_idle & !result_valid & (retired == '0) & !count_valid & accum_idle
+                      & !stream_active;
 
   ofp_accum u_accum (
     .clk                 (clk),
