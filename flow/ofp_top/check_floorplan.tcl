@@ -206,13 +206,15 @@ foreach pattern {ev_*} {
   set misplaced {}
   foreach pin [pin_boxes $pattern] {
     lassign [lindex $pin 1] x0 y0 x1 y1
-    set on_top [expr {abs($y0 - $notch_y) < $tolerance && $x1 <= $notch_x + $tolerance && $x0 >= $notch_x - $corner_reach}]
-    set on_side [expr {abs($x0 - $notch_x) < $tolerance && $y1 <= $notch_y + $tolerance && $y0 >= $notch_y - $corner_reach}]
+    set on_top [expr {$y0 > $notch_y - $tolerance && $y0 < $notch_y + $notch_pin_inset + $tolerance
+                      && $x1 <= $notch_x + $tolerance && $x0 >= $notch_x - $corner_reach}]
+    set on_side [expr {$x0 > $notch_x - $tolerance && $x0 < $notch_x + $notch_pin_inset + $tolerance
+                       && $y1 <= $notch_y + $tolerance && $y0 >= $notch_y - $corner_reach}]
     if {!$on_top && !$on_side} {
       lappend misplaced [lindex $pin 0]
     }
   }
-  verdict [expr {[llength [pin_boxes $pattern]] > 0 && [llength $misplaced] == 0}] pins "event pins on the notch edges within $corner_reach um of the inner corner ([llength $misplaced] off: [lrange $misplaced 0 3])"
+  verdict [expr {[llength [pin_boxes $pattern]] > 0 && [llength $misplaced] == 0}] pins "event pins on the notch edges, at most $notch_pin_inset um inside, within $corner_reach um of the inner corner ([llength $misplaced] off: [lrange $misplaced 0 3])"
 }
 set misplaced {}
 foreach pin [pin_boxes tn_*] {

@@ -136,8 +136,10 @@ foreach layer $routing_layers {
 set event_data [port_names {ev_data[*]}]
 set event_top [lrange $event_data 0 31]
 set event_side [concat [lrange $event_data 32 63] ev_valid ev_ready]
-place_pin_row $event_top Metal2 [expr {$notch_x - $event_corner_gap}] $notch_y -$event_pin_step_x 0 north
-place_pin_row $event_side Metal3 $notch_x [expr {$notch_y - $event_corner_gap}] 0 -$event_pin_step_y east
+place_pin_row $event_top Metal2 [expr {$notch_x - $event_corner_gap}] [expr {$notch_y + $notch_pin_inset}] \
+  -$event_pin_step_x 0 north
+place_pin_row $event_side Metal3 [expr {$notch_x + $notch_pin_inset}] [expr {$notch_y - $event_corner_gap}] \
+  0 -$event_pin_step_y east
 
 # Place tensor pins on the east edge beside the north margin, on two layers
 set tensor [port_names tn_*]

@@ -17,6 +17,11 @@ set memory_gap 10.0
 set memory_corridor 100.0
 set event_corner_gap 5.0
 set notch_clearance 1.0
+
+# The router blocks the area outside a rectilinear outline up to and including its edge. It reports a pin
+# that touches the notch from inside as a short, and one closer than the 0.21 um spacing of Metal2 and
+# Metal3 as a spacing fault, so the notch pins start 0.25 um inside the outline.
+set notch_pin_inset 0.25
 set event_pin_step_x 2.4
 set event_pin_step_y 2.52
 set tensor_pin_step 0.84
@@ -57,7 +62,7 @@ set scan_ring_chain 3
 set scan_columns 8
 
 # Placement
-set place_density 0.45
+set place_density 0.62
 set utilization_target 54.0
 set signal_layers Metal2-TopMetal1
 set junction_reach 300.0
