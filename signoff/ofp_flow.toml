@@ -19,7 +19,9 @@ name = "shift"
 sdc = ["constraints/ofp_flow.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# Every port is registered on both sides of the boundary, so each side has half the period
+# Each side of the boundary has half the period. Every port is registered inside the partition, and
+# every one but in_ready also in the top; the top's router reads in_ready after its clamp alone
+# (interface specification, "Partition ports").
 [[timing.port]]
 name = "*"
 input_pct = [0, 50]
