@@ -66,6 +66,30 @@ foreach mode $modes {
     read_spef $top_spef
   }
 
+  # Fail on parasitics of another layout: every driver but an unloaded input port must carry them
+  if {$block_spef ne "" || $top_spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set section ""
+    set stale {}
+    foreach line [split $annotation \n] {
+      if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+      } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> driver] && [string match */* $driver]} {
+        lappend stale $driver
+      }
+    }
+    if {$section eq ""} {
+      puts "Flat timing: FAIL, no parasitic annotation report"
+      exit 1
+    }
+    if {[llength $stale] > 0} {
+      puts "Flat timing: FAIL, [llength $stale] cell drivers without parasitics, such as [lrange $stale 0 2]"
+      exit 1
+    }
+  }
+
   # Propagate the clocks once the top has its tree. Before that the clock port drives every register
   # of the top unbuffered, which would read as many nanoseconds of latency, so the clocks stay ideal.
   set clock_net [get_nets -of_objects [get_ports clk]]
