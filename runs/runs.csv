@@ -29,3 +29,6 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 028,2026-12-23,ofp_flow,sign-off,1.640,0.000,0.127,,0,28501,1462401,recorded full sign-off from the frozen RTL: OPEN with 27 checks passed; mutants 73.3% against 85%; coverage 99.2% lines 95.7% branches; static drop 0.03% at 38.8 mW
 029,2026-12-23,ofp_top ofp_flow,mutants,,,,,,,,tests for survivors: top 24 to 26 of 30 (control 18 of 20); partition 22 to 25 of 30 (control 17 of 20); seed 2 on the top 23 of 30; a scrub race run added
 030,2026-12-23,ofp_top,sign-off,1.474,0.000,0.098,,0,29151,540377,recorded full sign-off from the frozen RTL: OPEN with 29 checks passed; levels open on the partition's run; mutants 86.7% (control 90%); drop 0.85% at 185.8 mW; first attempt failed port_buffers on scan_out[4] to [11], fixed in placement
+031,2026-12-23,ofp_top,bench,,,,,,,,workload trace: merge busy in 12814 of 12824 cycles; results without flow retired at once (28d8fd3); 1000000-event window 7 refused; router buffers (b796494): none refused
+032,2026-12-23,ofp_top,detailed route,1.505,0.000,0.134,0,0,110909,,notch event pins 0.25 um inside the outline (70067a8): router violations 66 to 0; 0.005 um inside gave 66 spacing faults
+033,2026-12-23,ofp_top,sign-off,1.516,0.000,0.094,0,0,107224,741590,top from b796494 with 70067a8: layout and timing checks passed (21); drc lvs bench and levels not run; drop 0.93% against 1.0% at 196.9 mW; placed utilization 51.3% against 54%; flat timing +1.515/+0.094 ns; scan and four-state pass
