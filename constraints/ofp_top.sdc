@@ -43,8 +43,9 @@ if {$mode eq "parked"} {
   # VDD_FLOW is off. The sequencer's four control registers hold the parked state: clamps and holds on,
   # partition reset asserted and the partition clock gates closed. A constant on their outputs reaches
   # every clamp, hold and clock gate of all four partitions through the scan_mode override, so no path
-  # into, out of or inside a powered-down partition is timed.
-  set_case_analysis 1 [get_pins {u_pwrseq.part_clamp*/Q u_pwrseq.part_hold*/Q}]
+  # into, out of or inside a powered-down partition is timed. The clamp and hold registers reset to one,
+  # which synthesis builds from a reset-to-zero flop holding the complement, so their Q pins are 0.
+  set_case_analysis 0 [get_pins {u_pwrseq.part_clamp*/Q u_pwrseq.part_hold*/Q}]
   set_case_analysis 0 [get_pins {u_pwrseq.part_rst_n*/Q u_pwrseq.part_clk_enable*/Q}]
 }
 
