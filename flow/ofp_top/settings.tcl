@@ -111,10 +111,14 @@ proc add_tap {net layer box draw} {
     set wire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $wire $tech_layer $x0 $y0 $x1 $y1 STRIPE
   }
-  set terminal [odb::dbBTerm_create $net "[$net getName]_tap[llength [$net getBTerms]]"]
-  $terminal setSigType [$net getSigType]
-  $terminal setIoType INOUT
-  $terminal setSpecial
+  # Give each net one terminal with a pin for every tap, so that the GDS labels carry the net's name
+  set terminal [[ord::get_db_block] findBTerm [$net getName]]
+  if {$terminal eq "NULL"} {
+    set terminal [odb::dbBTerm_create $net [$net getName]]
+    $terminal setSigType [$net getSigType]
+    $terminal setIoType INOUT
+    $terminal setSpecial
+  }
   set pin [odb::dbBPin_create $terminal]
   odb::dbBox_create $pin $tech_layer $x0 $y0 $x1 $y1
   $pin setPlacementStatus FIRM
