@@ -173,6 +173,7 @@ $(eval $(call views_rules,ofp_flow))
 
 # Top level
 include flow/ofp_top/top.mk
+include flow/handoff/handoff.mk
 include tests/checks.mk
 include tests/powerdown/powerdown.mk
 
@@ -182,11 +183,20 @@ all: ofp_flow
 layouts: ofp_flow-gds ofp_flow-views ofp_top ofp_top-gds
 
 # Sign-off of both levels from the layouts, the partition first since the top's run reads its
-# verdict, then the project's own netlist checks on the final netlists and parasitics
+# verdict, then the project's own checks on the final netlists, parasitics and layouts, and the
+# hand-off views. Each level's verdict line is kept, and the target fails unless both read SIGNOFF PASS.
+SIGNOFF_LEVELS := ofp_flow ofp_top
+
 signoff: layouts
-	signoff run signoff/ofp_flow.toml --out $(BUILD)/signoff/ofp_flow
-	signoff run signoff/ofp_top.toml --out $(BUILD)/signoff/ofp_top
-	$(MAKE) netlist-checks ofp_top-powerdown
+	@mkdir -p $(BUILD)/signoff
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	done
+	$(MAKE) netlist-checks ofp_top-powerdown ofp_flow-check ofp_top-check handoff
+	@for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(tail -1 $(BUILD)/signoff/$$level.log); echo "$$level: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; [ -z "$$failed" ]
 
 clean:
 	rm -rf $(BUILD)/ofp_flow $(BUILD)/ofp_top
