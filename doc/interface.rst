@@ -539,7 +539,10 @@ cycles of the reply. A change of ``STAMP_SHIFT``, ``WINDOW``,
 the partitions only by ``PART_LOAD`` or the next wake. ``PART_LOAD`` stops
 routing until every event in the partitions has returned its result, then
 loads all four and resumes, so every event accepted after the load uses the
-new values. The outcome for events accepted while a register write or a
+new values. ``PART_LOAD`` and the partitions' ``BIST_START`` act only while
+``STATUS.RUN`` is 1. Sent at any other time (parked, waking or during an
+earlier load or test), they are dropped without a status of their own, so
+wait for ``STATUS.RUN`` before sending them. The outcome for events accepted while a register write or a
 hot-pixel write is crossing is free (old or new value).
 
 Memory test. ``BIST_START`` runs March C- through the BIST ports of the
