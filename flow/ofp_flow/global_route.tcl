@@ -22,8 +22,8 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# Put a diode beside the first gate of every input port. The abstract that the top routes against
-# carries no antenna values, so the top's router cannot see these gates.
+# Put a diode beside the first gate of every input port, as margin for the nets that the top routes
+# to it
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
 foreach bterm [$block getBTerms] {

@@ -24,7 +24,8 @@ set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $diode_cell]
 
 # Put a diode beside every partition input pin and beside every gate that a partition drives. The
-# partition's abstract carries no antenna values, so the router cannot see the gates behind its pins.
+# partition's abstract gives its pins' antenna areas, and the diodes stay as margin on every net
+# that crosses its edge.
 proc add_diode {net x y} {
   global block diode_master diodes
   set diode [odb::dbInst_create $block $diode_master partition_diode$diodes]
