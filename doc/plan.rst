@@ -31,7 +31,7 @@ Levels and units
    * - Top
      - ``ofp_top``
      - 1
-     - 24,700
+     - 33,900
      - 2 x RM_IHPSG13_2P_1024x32_c2_bm_bist
    * - Partition
      - ``ofp_flow``
@@ -39,16 +39,38 @@ Levels and units
      - 25,200 each
      - 4 x RM_IHPSG13_1P_1024x64_c2_bm_bist each
 
-The first estimates were 14,000 cells for the top and 18,000 for a
-partition. The first synthesis at 10 ns gave 25,214 cells for the partition
-(run 001) and 28,015 for the top with 64 hot-pixel entries (run 005), so the
-planned sizes above are the synthesized ones. The partition's largest units
-are the normal flow (8,800 cells, four split multipliers and a normalizing
-shifter), the plane fit (5,300) and the stamp memory path with its window
-(5,900). The top's are the four 32-entry result tag queues with the merge
-(8,000) and the hot-pixel list. ``HOT_PIXELS`` is set to 32, the lowest
-accepted value, which comes nearest the top's first estimate and gives 24,701
-cells (run 020). Neither level was padded or cut to reach a figure.
+The first estimates were 14,000 cells for the top and 18,000 for a partition.
+The first synthesis at 10 ns gave 25,214 cells for the partition (run 001) and
+28,015 for the top with 64 hot-pixel entries (run 005), so the planned sizes
+above are the synthesized ones. The partition's largest units are the normal
+flow (8,800 cells, four split multipliers and a normalizing shifter), the
+plane fit (5,300) and the stamp memory path with its window (5,900).
+``HOT_PIXELS`` is set to 32, the lowest accepted value, which comes nearest
+the top's first estimate and gave 24,701 cells (run 020) and 24,721 with 5,141
+registers at the frozen RTL (commit ``5423251``). The router's buffers for the
+sustained workload (see RTL freeze and outlines) raise the top to 33,878 cells
+with 7,164 registers (commit ``b796494``). Its largest units are now the
+router with its four 12-word buffers and the result merge with its four
+32-entry tag queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, synthesized alone
+     - Cells at ``5423251``
+     - Cells at ``b796494``
+     - Registers at ``b796494``
+   * - ``ofp_router``
+     - 1,299
+     - 10,332
+     - 2,265
+   * - ``ofp_flow_arb``
+     - 7,658
+     - 7,452
+     - 1,849
+
+The router's growth, 9,033 cells, is nearly all of the top's 9,157. Neither
+level was padded or cut to reach a figure.
 
 ``ofp_flow`` is hardened once and placed four times. It has no parameters,
 so all four instances are the same macro. Instance k owns binned rows 45k to
@@ -67,13 +89,15 @@ so all four instances are the same macro. Instance k owns binned rows 45k to
      - Slice start, index and kind, bank wait rule, results outstanding per
        slice
    * - ``ofp_router``
-     - Binning, stripe, boundary copies, one event a cycle
+     - Binning, stripe, boundary copies, one event a cycle, a 12-word
+       buffer for each partition with the tag of every owned word
    * - ``ofp_iso``
      - Clamps, holds, partition reset and clock gate for one partition
    * - ``ofp_pwrseq``
      - Always-on power sequencer, ``pw_*`` handshake, serial configuration
    * - ``ofp_flow_arb``
-     - Result tag queues, round-robin merge of the four result streams
+     - Result tag queues, results without flow retired at once,
+       round-robin merge of the results with flow
    * - ``ofp_accum``
      - Read, forward, add, saturate and write, bank clear after reset
    * - ``ofp_stream``
@@ -89,7 +113,8 @@ so all four instances are the same macro. Instance k owns binned rows 45k to
    * - Partition unit
      - Function
    * - ``ofp_flow_queue``
-     - 16-entry event queue, one in a cycle, one out every three
+     - 16-entry event queue that keeps a place for the word in the input
+       register, one in a cycle, one out every three
    * - ``ofp_tsmem``
      - Four banks, slot schedule, SRAM output registers, masked stamp
        write, bank clear, stamp scrub
@@ -102,7 +127,8 @@ so all four instances are the same macro. Instance k owns binned rows 45k to
    * - ``ofp_normflow``
      - v = (a, b) / (a^2 + b^2) in fixed point
    * - ``ofp_flow_outq``
-     - 4-entry result queue, one result for every owned event
+     - 8-entry result queue, one credit for every owned event from the
+       start of its slot
    * - ``ofp_cfg_shadow``
      - Serial configuration and memory test control
    * - ``ofp_mbist``
@@ -142,9 +168,10 @@ slot of three cycles:
 
 The next slot's reads come after this slot's write, so events never see
 stale stamps. A partition takes an event every three cycles, 33 Mevents/s.
-The sustained workload of 100 Mevents/s spread evenly gives each partition
-25 Mevents/s plus its copies of two boundary rows in 45 (1.1 Mevents/s),
-which is 79% of its capacity.
+The sustained workload of 100 Mevents/s spread evenly gives ``u_flow1`` and
+``u_flow2`` 25 Mevents/s of their own rows and 1.1 Mevents/s of copies of
+two boundary rows, which is 78% of their capacity. ``u_flow0`` and
+``u_flow3`` copy one row and run at 77%.
 
 SRAM read path. At the slow corner the memory's clock-to-output is 7.27 to
 7.41 ns (1024 x 64) and 7.41 to 7.55 ns (1024 x 32 two-port). With 5% late
@@ -164,38 +191,275 @@ column. Routed, the SRAMs are clocked at 0.50 ns (slow) and 0.23 ns (fast),
 against up to 1.09 and 0.49 ns at the registers, and the read path keeps
 1.94 ns of slack (runs 011 and 014).
 
-Queues and latency
-------------------
+Queues on the event and result paths
+------------------------------------
 
-The partition's event queue holds 16 events. At 79% load with random
-arrivals the queue is rarely above eight, and when it is full the top stalls
-``ev_ready``, so no event is lost. The result queue holds four results, and
-an event enters the pipeline only when its result has a place, so the
-partition never drops a result.
+The queues are sized for the sustained workload, one event a cycle spread
+evenly over the sensor. A partition receives its 45 own rows and one or two
+copied boundary rows, so an event arrives for it in a given cycle with
+probability p = 47/180 = 0.261 (``u_flow1`` and ``u_flow2``) or 46/180 =
+0.256 (``u_flow0`` and ``u_flow3``). It starts a slot at most every three
+cycles, a load of 3p, 78% or 77%. No queue drops an event or a result. A full
+queue stops the one before it, and only ``ev_ready`` refuses an event, which
+the source then offers again.
 
-The top keeps a result tag queue of 32 entries for each partition, holding
-the tile and bank of every owned event that is still inside. A partition
-holds at most 16 queued events, 8 in its 24-cycle pipeline, 4 results and one
-in each boundary register, 30 in all, so 32 entries never fill before the
-partition's own queue does.
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Places
+     - Sized by
+     - Refused events per event
+   * - Input register, skid register, two hot-pixel stages
+     - 4
+     - The registered ``ev_ready`` and the compare's timing
+     - None of its own
+   * - Router buffer, router output register, partition input register and
+       queue
+     - 12 + 1 + 16 for each partition
+     - The queue tail below
+     - 1.4 x 10^-9
+   * - Result tag queue
+     - 32 for each partition
+     - 28 places for an owned event beyond the router
+     - None
+   * - Partition result queue
+     - 8 credits
+     - 17 cycles from slot start to leaving, 6 credits at full rate
+     - None
+   * - Merge input register and second entry
+     - 2 for each partition
+     - A wait of at most three cycles in the round robin
+     - None
+   * - Accumulator update
+     - One a cycle
+     - Results with flow only, a load of 0.48 to 1.0
+     - None
+
+Front registers. At one event a cycle the front never runs dry, so a place
+in it that fills stays full until the source pauses, and more places would
+add no protection. The depth therefore follows from timing. ``ev_ready`` is
+registered, so the skid register takes the event that arrives in the cycle
+after the router stops, and the hot-pixel compare takes two stages. The
+front refuses events only while the router stops. ``ev_ready`` then stays
+low for 1.3 cycles on average for each event that waits (probe, below).
+
+Partition queue. The events of one partition wait in its 12-word router
+buffer, the router's output register, and the partition's input register and
+16-entry queue. The input register and the queue hold 16 together, because the
+queue's room test keeps a place for the word that ``in_ready`` has already let
+in. So 29 events of a partition can wait, and with the one in its slot that
+makes the 30 of commit ``b796494``. The refusal probabilities below are
+generated by ``doc/derive/queue_tail.py``, which writes them to
+``doc/derive/queue_tail.txt`` when you run ``python3
+doc/derive/queue_tail.py --output doc/derive/queue_tail.txt``. The script
+follows one partition as a Markov
+chain, cycle by cycle:
+
+* an event arrives with probability p in each cycle,
+* a slot starts at most every three cycles,
+* an event taken by the router reaches the queue head three cycles later,
+* a place freed by a slot start reaches the router's room test two cycles
+  later,
+* a refused event is offered again in every cycle until it is taken, and no
+  other event arrives meanwhile.
+
+It solves the chain by state reduction, checks the result against power
+iteration and the balance equations, and exits with an error if the
+iteration does not converge, if a probability is not positive or if they do
+not sum to one. A load of 1.2 or a limit of 50 iterations makes it fail. The
+figure for each partition is the share of its arriving events that are
+refused at least once. The figure per event of the workload is the sum over
+the four partitions of p times that share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waiting places
+     - ``u_flow1``, ``u_flow2``
+     - ``u_flow0``, ``u_flow3``
+     - Per event
+     - In 1,000,000 events
+   * - 16, the partition's own queue only
+     - 1.55 x 10^-5
+     - 7.23 x 10^-6
+     - 1.18 x 10^-5
+     - 11.8
+   * - 18, before commit ``28d8fd3``
+     - 3.97 x 10^-6
+     - 1.65 x 10^-6
+     - 2.92 x 10^-6
+     - 2.9
+   * - 20
+     - 1.02 x 10^-6
+     - 3.79 x 10^-7
+     - 7.24 x 10^-7
+     - 0.72
+   * - 22
+     - 2.60 x 10^-7
+     - 8.68 x 10^-8
+     - 1.80 x 10^-7
+     - 0.18
+   * - 24
+     - 6.66 x 10^-8
+     - 1.99 x 10^-8
+     - 4.49 x 10^-8
+     - 0.045
+   * - 26
+     - 1.70 x 10^-8
+     - 4.55 x 10^-9
+     - 1.12 x 10^-8
+     - 0.011
+   * - 28
+     - 4.36 x 10^-9
+     - 1.04 x 10^-9
+     - 2.81 x 10^-9
+     - 0.0028
+   * - 29, commit ``b796494``
+     - 2.21 x 10^-9
+     - 4.98 x 10^-10
+     - 1.41 x 10^-9
+     - 0.0014
+   * - 30
+     - 1.12 x 10^-9
+     - 2.39 x 10^-10
+     - 7.05 x 10^-10
+     - 0.0007
+
+Each place roughly halves the figure. The design before commit ``28d8fd3`` had
+18 places (the router's output and skid registers and the partition's 16), for
+which the model expects 2.9 refused events in 1,000,000. The bench's workload,
+which also closes a slice every 100 us, refused 7 in a 1,000,000-event window
+at that depth. With 29 places the workload refuses 1.4 events in 10^9, at 100
+Mevents/s one short wait of the source every 7 seconds.
+
+The probe ``doc/derive/queue_probe.sv`` checks the model on the RTL. It runs
+the top with this workload and the registers at their defaults, with the file
+list ``doc/derive/queue_probe.f``, and reports the events held, the refused
+events and the result path. For the shallower rows, a copy of the router had
+``BUFFER_DEPTH`` lowered. Each run lasted 20,000,000 cycles at commit
+``b796494``, and one more of 100,000,000 cycles at 29 places refused none.
+Down to 10^-3, the share of cycles in which a partition holds n or more events
+agrees with the model within 7%, and within 3% down to 2.5 x 10^-3
+(``queue_tail.py --compare``). Deeper in the tail the probe sees too few
+excursions for a close match. ``doc/derive/queue_probe.txt`` keeps the probe's
+reports. You can run the probe in the simulator from the repository's top
+folder, with that file list and ``queue_probe`` as the top, and ``+cycles=N``,
+``+free_credits`` and ``+refractory_zero`` as options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waiting places
+     - Router buffer
+     - Refused in 20,000,000 events, probe
+     - Refused in 20,000,000 events, model
+   * - 18
+     - 1
+     - 77, 58 and 59 (seeds 1, 2 and 3)
+     - 58
+   * - 19
+     - 2
+     - 34
+     - 29
+   * - 21
+     - 4
+     - 5
+     - 7.2
+   * - 23
+     - 6
+     - 0
+     - 1.8
+   * - 29
+     - 12
+     - 0
+     - 0.03
+
+The model takes each partition alone, so it leaves out the following. The
+partitions' arrivals are correlated, because a boundary event reaches two
+partitions in the same cycle and an event of one stripe is none of the
+others'. A refused event stops the shared front and with it the events of
+every partition. The model also assumes that the result path never delays a
+slot (see the credits below), and it leaves out the bank wait at slice
+boundaries and ``tn_tready``. The probe covers the first three and agrees with
+the model within its counting noise, but its slices last 1,000,000 cycles and
+``tn_tready`` stays high, so the bank wait never comes into play there.
+Neither covers a real sensor's bursts. An edge that sweeps one stripe loads
+one partition far above p, and the figures hold only for events spread evenly.
+
+Tag queues. An owned event takes a tag place as its word enters the router's
+output register and frees it when its result is merged. Beyond the router it
+can be in the router's output register (1), the partition's input register and
+queue (16), between slot start and leaving the result queue (8, the credits),
+the partition's output register (1) and the merge's input register and second
+entry (2). That is 28 places, so 32 tags never stop the router. The probe saw
+at most 27 in use, 25 with the default registers. Copies hold places but no
+tag, which only lowers the count.
+
+Result queue. An owned event takes a credit when its slot starts and
+returns it when its result leaves the result queue, 17 cycles later (cycles
+6 and 23 after acceptance in the probe). At one slot every three cycles 6
+credits are in use, so a result can wait 6 cycles at the partition's output
+before a slot waits for a credit. The 8 entries match the 8 credits, so the
+queue never overflows.
+
+Merge and accumulator. A result without flow is retired with its tag in the
+cycle it reaches the merge. Only results with flow need the accumulator's
+update, one a cycle, and the accumulator never stops the merge, because a bank
+that is streamed has no result pending. The merge's load is therefore the
+share of results with flow. A trace shortly after the start found 0.48 (6,171
+of 12,814, commit ``28d8fd3``), but in the probe the share rises to 0.92 once
+every cell has recent neighbours within ``WINDOW``, and then only refractory
+drops give results without flow. Round robin lets a result with flow wait at
+most three cycles. A partition presents a result at most every two cycles, and
+the merge refuses it only while both of its places still hold earlier results.
+At a load of 0.92 about 1% of the presentations are refused and repeated two
+cycles later, and 2 to 4 slot starts in 100,000 wait for a credit. That is too
+few to change the queue tail, since with the credits forced free the probe
+refuses the same 77 events at 18 places.
+
+With ``REFRACTORY`` forced to 0, 99.7% of results carry flow and the merge
+runs at full load. A third of the presentations are then refused and 3% of the
+slot starts wait for a credit. The probe refuses 205 events at 18 places and
+15 at 21, about three times as many as with the default registers, and none at
+23 or 29. The result path then acts roughly like a load 2 to 3% higher, for
+which the model gives 6 to 11 x 10^-9 refused events per event at 29 places,
+four to eight times the figure above. Before commit ``28d8fd3`` every result
+took the merge's one slot a cycle, so at one event a cycle the merge ran at
+full load from the start. It granted a result in 12,814 of 12,824 cycles of
+the trace, credits ran out, slots waited, and the workload refused 0.02 to
+0.05% of its events.
+
+Latency. An event that finds its router buffer empty goes straight to the
+router's output register, so the buffers add no latency. The budget below
+is that of the interface specification. The RTL figures are the cycles
+after acceptance at which an event is in the partition's input register (5),
+at which its result is in the partition's output register (24) and at which
+it is written into the accumulator (29). The bench's latency test measures
+29 at commit ``b796494``.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cycles
+     - Budget (cycles)
+     - RTL (cycles)
    * - Event register slice, hot-pixel compare (two stages), slice and
        router, output register to the partition
      - 6
+     - 5
    * - Partition: input register, queue, three-cycle slot, capture
        registers, window and refractory check, plane fit, normal flow,
        result queue, output register
      - 24
+     - 19
    * - Top input register, merge, SRAM read, capture register, add and
        saturate, SRAM write
      - 6
+     - 5
    * - Event to accumulator write, without contention
      - 36
+     - 29
 
 Clocks, resets and modes
 ------------------------
@@ -369,41 +633,85 @@ logic band of 448.88 um between the halos. The outline stays fixed when the
 RTL changes, so the top keeps its size, and the floorplan check reports the
 utilization that results.
 
-Top. The die height is two partitions and a channel plus the north margin
-and the south edge margin, H = 2 h + c + m + e, and the width is twice that.
-The width must also hold three partitions and two channels, W = 3 w + 2 c +
-2 e. Here w and h are the partition's width and height, c the channel between
+Top. The die height is two partitions and a channel plus the north margin and
+the south edge margin, H = 2 h + c + m + e, and the width is twice that. The
+width must also hold three partitions and two channels, W = 3 w + 2 c + 2 e.
+Here w and h are the partition's width and height, c the channel between
 partitions (at most 25 um), m the north margin (about 40 um) for the tensor
 wires and north-edge pins and e the edge margin (20 um). With w = 1639.20 and
-h = 1171.80 um, 3 w + 2 c + 2 e = 5007.60 um and 2 (2 h + c + m + e) =
-4857.20 um, so the width decides. Snapped to the grid, the die is 5019.84 x
-2509.92 um, and the notch is 1673.28 x 1254.96 um. The channels are 24.00 um
-(between ``u_flow1`` and ``u_flow2``) and 24.36 um (between ``u_flow2`` and
-``u_flow3``), and the north margin is 41.16 um (run 006). The top routes to TopMetal1,
-and its rails run on TopMetal1 and TopMetal2, joining the partitions'
-TopMetal1 pins from TopMetal2. The notch is a placement and routing
-blockage, and the abstract marks it free.
+h = 1171.80 um, 3 w + 2 c + 2 e = 5007.60 um and 2 (2 h + c + m + e) = 4857.20
+um, so the width decides. Snapped to the grid, the die is 5019.84 x 2509.92
+um, and the notch is 1673.28 x 1254.96 um. The channels are 24.00 um (between
+``u_flow1`` and ``u_flow2``) and 24.36 um (between ``u_flow2`` and
+``u_flow3``), and the north margin is 41.16 um (run 006). The top routes to
+TopMetal1, and its rails run on TopMetal1 and TopMetal2, joining the
+partitions' TopMetal1 pins from TopMetal2. The notch is a placement and
+routing blockage, and the abstract marks it free.
 
 Utilization is measured by the floorplan check script as standard-cell area
-over the area that is free for standard cells. Four identical partitions can
-fill at most four fifths of the L, because a partition beside the notch is at
-most half the die high and only one wider than a third fits east of the
-notch. The top therefore gets a whole cell, and its utilization lands well
-below the 54% target. That target is listed as missed, with its measured
-figure.
+over the area of the rows that are free for standard cells. Whatever the
+partitions' aspect ratio, they leave the top at least one partition's area
+of the L. Let the bounding box be W x H and a partition a wide and b high,
+all four in one orientation as R0 and MY keep them, and write r = W / a and
+s = H / b, both at least 1. A horizontal line crosses at most floor(r)
+partitions above the notch and at most floor(2r / 3) beside it, where the L
+is 2W / 3 wide. A vertical line crosses at most floor(s / 2) partitions over
+the notch, where the L is H / 2 high, and at most floor(s) east of it.
+Integrating the partitions crossed over all lines of each kind gives two
+bounds on their area:
+
+* 4ab <= a (H / 2) (floor(r) + floor(2r / 3)), so 8 / s <= floor(r) +
+  floor(2r / 3),
+* 4ab <= b ((W / 3) floor(s / 2) + (2W / 3) floor(s)), so 12 / r <=
+  floor(s / 2) + 2 floor(s).
+
+These give rs >= 6 for every s:
+
+* s < 2: the second bound gives 12 / r <= 2, so r >= 6.
+* 2 <= s < 3: the second bound gives r >= 2.4. From r = 3 on, rs >= 6.
+  Below it the first sum is 3, so s >= 8 / 3 and rs >= 6.4.
+* 3 <= s < 4: 8 / s is above 2, so the first sum must be at least 3, which
+  needs r >= 2.
+* 4 <= s < 6: 8 / s is above 4 / 3, so the sum must be at least 2, which
+  needs r >= 1.5.
+* s >= 6: r >= 1.
+
+A partition is therefore at most W H / 6, the area of one of the five
+cells. The four cover at most 4 W H / 6 of the L's 5 W H / 6, and the top
+keeps at least W H / 6, which is at least one partition's area. Channels and
+margins between the partitions only make the bound stronger.
+
+The north-middle cell offers 1,412,302 um2 of rows for the top's standard
+cells, the floorplan check's measure. 54% of that is 762,643 um2 of cells,
+and the lower edge of the target's two-point band, 52%, is 734,397 um2. The
+top now places 723,944 um2, 51.3% (commit ``b796494``, and 52.6% routed on
+an earlier run of the same RTL). That is 38,699 um2 short of 54%, so the target
+stays missed by 0.7 points and is listed as missed with its measured figure.
+The figure rose from 37.3% (run 020) because of the router's buffers, not to
+reach the target. No logic or blockage is added to raise it.
 
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit ``dae21fb``. Both levels were routed to GDS from
-it, and the changes before it came from failing checks: the scan outputs'
-gating from the power-down simulation (runs 026 and 027) and the hot-pixel
-list size from the first synthesis (run 020). A later RTL change needs a
-reason from a report, a review or a failing test, and the commit that makes it
-names that reason.
+The RTL was frozen at commit ``dae21fb``. Both levels were routed to GDS
+from it, and the changes before it came from failing checks: the scan
+outputs' gating from the power-down simulation (runs 026 and 027) and the
+hot-pixel list size from the first synthesis (run 020). A later RTL change
+needs a reason from a report, a review or a failing test, and the commit that
+makes it names that reason.
 
-The outlines below are the ones that the utilization targets give. They are
-meant to join the locked limits.
+The top's RTL changed after the freeze for the sustained workload, which
+refused 0.02 to 0.05% of its events. The result merge granted a result in
+12,814 of 12,824 cycles of a trace, because every owned event returns a result
+and the merge took one a cycle. Commit ``28d8fd3`` retires results without
+flow at once and adds a buffer for each partition to the router. Commit
+``b796494`` carries each owned event's tag in that buffer, 12 words deep, so
+that the tag queues stay at 32 entries. The bench's 1,000,000-event window
+then refused none. The partition's RTL is the frozen one, and both outlines
+stayed as below.
+
+The outlines below are the ones that the utilization targets give, and the
+locked limits bound each level's die area by them (commit ``5423251``).
 
 .. list-table::
    :header-rows: 1
@@ -434,9 +742,9 @@ cells by 6.6% instead of 5%.
 
 Top. The outline follows from the partition and not from the top's own
 utilization: the width is 3 w + 2 c + 2 e and the height half of it, with the
-notch a third wide and half high (see Floorplan). The top's 538,349 um2 of
-routed cells (run 024) would need 996,943 um2 of free area at 54%, and the
-north-middle cell offers 1,412,302 um2 of rows, so the top's utilization is
-37.3% at placement (run 020 and its rebuild) and 38.1% routed, and its target
-stays missed. The L's die area is its bounding box less
-the notch of 1673.28 x 1254.96 um.
+notch a third wide and half high (see Floorplan). The north-middle cell
+offers 1,412,302 um2 of rows. At the frozen RTL the top's cells filled 37.3%
+of them at placement (run 020 and its rebuild) and 38.1% routed (538,349
+um2, run 024). With the router's buffers they fill 51.3% at placement
+(723,944 um2, commit ``b796494``), and the target stays missed. The L's die
+area is its bounding box less the notch of 1673.28 x 1254.96 um.
