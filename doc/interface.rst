@@ -666,14 +666,15 @@ queues on the way are these:
    * - Queue
      - Places
      - Held by
-   * - Input register and its skid register, hot-pixel filter register
-     - 3
+   * - Input register and its skid register, the hot-pixel filter's two
+       stages
+     - 4
      - every accepted event
    * - Router buffer of each partition, with its output register
      - 12 + 1
      - every owned event and copy of that partition
-   * - Partition queue (behind the partition's input register)
-     - 16
+   * - Partition input register and queue
+     - 16 together
      - every owned event and copy; the partition's ``in_ready`` falls early
        enough that the event already on its way still finds a place
    * - Result tag queue of each partition, in the top

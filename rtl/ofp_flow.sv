@@ -245,7 +245,7 @@ module ofp_flow (
   );
 
   // Give the result queue eight places: an owned event holds one from its slot until its result
-  // leaves the queue, about 20 cycles, which is six or seven events at one event every three cycles
+  // leaves the queue, about 17 cycles, which is six events at one event every three cycles
   ofp_flow_outq #(
     .POINTER_WIDTH (3),
     .WIDTH         (33)
