@@ -79,7 +79,8 @@
       "+test=ring",
       "+test=bist",
       "+test=flowcases",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=queues"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,219 @@
 // Top-level bench
 `timescale 1ns/1ps
 
+// Stuck memory cell
+// The memory models below stand in for the kit's behavioural cores, which the kit's macro models
+// instantiate, so that a test can make one cell of one memory read a fixed value. The bench never
+// names an instance inside the design: each model finds its own unit and memory from its path.
+package ofp_fault_pkg;
+  localparam int TOP_UNIT = 4;
+
+  // Unit (partitions 0 to 3, top 4), memory, address and bit of the cell; none while the unit is negative.
+  // A two-port memory can show the stuck bit on one port's reads alone (0 for A, 1 for B, -1 for both).
+  int fault_unit = -1;
+  int fault_memory = 0;
+  int fault_address = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+  int fault_port = -1;
+
+  function automatic void clear_fault();
+    fault_unit = -1;
+  endfunction
+
+  function automatic void set_fault(int unit, int memory, int address, int bit_index, bit value, int port = -1);
+    fault_unit = unit;
+    fault_memory = memory;
+    fault_address = address;
+    fault_bit = bit_index;
+    fault_value = value;
+    fault_port = port;
+  endfunction
+
+  // Read the partition number after "u_flow" and the bank after "g_bank[", the top where no partition is named
+  function automatic void locate(string path, output int unit, output int memory);
+    unit = TOP_UNIT;
+    memory = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_flow" && path.getc(i + 6) >= "0" && path.getc(i + 6) <= "3")
+        unit = int'(path.getc(i + 6)) - int'("0");
+      if (path.substr(i, i + 6) == "g_bank[" && path.getc(i + 7) >= "0" && path.getc(i + 7) <= "9")
+        memory = int'(path.getc(i + 7)) - int'("0");
+    end
+  endfunction
+
+  function automatic bit hits(int unit, int memory, longint address, int port = -1);
+    return fault_unit >= 0 && fault_unit == unit && fault_memory == memory && fault_address == address
+        && (fault_port < 0 || port < 0 || fault_port == port);
+  endfunction
+endpackage
+
+// Single-port memory core with a test port
+module SRAM_1P_behavioral_bm_bist #(
+  parameter int P_DATA_WIDTH = 24,
+  parameter int P_ADDR_WIDTH = 14
+) (
+  input  wire [P_ADDR_WIDTH-1:0] A_ADDR,
+  input  wire [P_DATA_WIDTH-1:0] A_DIN,
+  input  wire [P_DATA_WIDTH-1:0] A_BM,
+  input  wire                    A_MEN,
+  input  wire                    A_WEN,
+  input  wire                    A_REN,
+  input  wire                    A_CLK,
+  input  wire                    A_DLY,
+  output wire [P_DATA_WIDTH-1:0] A_DOUT,
+  input  wire                    A_BIST_EN,
+  input  wire [P_ADDR_WIDTH-1:0] A_BIST_ADDR,
+  input  wire [P_DATA_WIDTH-1:0] A_BIST_DIN,
+  input  wire [P_DATA_WIDTH-1:0] A_BIST_BM,
+  input  wire                    A_BIST_MEN,
+  input  wire                    A_BIST_WEN,
+  input  wire                    A_BIST_REN,
+  input  wire                    A_BIST_CLK
+);
+
+  reg  [P_DATA_WIDTH-1:0] words [0:(1 << P_ADDR_WIDTH) - 1];
+  reg  [P_DATA_WIDTH-1:0] read_word;
+  int                     unit;
+  int                     memory;
+
+  // Take the test port while it is enabled
+  wire                    test = A_BIST_EN == 1'b1;
+  wire                    clock = test ? A_BIST_CLK : A_CLK;
+  wire [P_ADDR_WIDTH-1:0] address = test ? A_BIST_ADDR : A_ADDR;
+  wire [P_DATA_WIDTH-1:0] data = test ? A_BIST_DIN : A_DIN;
+  wire [P_DATA_WIDTH-1:0] mask = test ? A_BIST_BM : A_BM;
+  wire                    enable = test ? A_BIST_MEN : A_MEN;
+  wire                    write = test ? A_BIST_WEN : A_WEN;
+  wire                    read = test ? A_BIST_REN : A_REN;
+  wire [P_DATA_WIDTH-1:0] merged = (words[address] & ~mask) | (data & mask);
+
+  initial ofp_fault_pkg::locate($sformatf("%m"), unit, memory);
+
+  // Give the stuck value on every read of the faulty cell
+  function automatic logic [P_DATA_WIDTH-1:0] seen(input logic [P_DATA_WIDTH-1:0] word);
+    seen = word;
+    if (ofp_fault_pkg::hits(unit, memory, longint'(address)))
+      seen[ofp_fault_pkg::fault_bit] = ofp_fault_pkg::fault_value;
+  endfunction
+
+  // Write through to the output when a write also reads
+  always @(posedge clock) begin
+    if (enable == 1'b1 && write == 1'b1) begin
+      words[address] <= merged;
+      if (read == 1'b1)
+        read_word <= seen(merged);
+    end else if (enable == 1'b1 && read == 1'b1) begin
+      read_word <= seen(words[address]);
+    end
+  end
+
+  assign A_DOUT = read_word;
+
+endmodule
+
+// Two-port memory core with a test port on each side
+module SRAM_2P_behavioral_bm_bist #(
+  parameter int P_DATA_WIDTH = 20,
+  parameter int P_ADDR_WIDTH = 9
+) (
+  input  wire                    A_CLK,
+  input  wire                    A_DLY,
+  input  wire                    A_MEN,
+  input  wire [P_ADDR_WIDTH-1:0] A_ADDR,
+  input  wire [P_DATA_WIDTH-1:0] A_DIN,
+  input  wire [P_DATA_WIDTH-1:0] A_BM,
+  input  wire                    A_WEN,
+  input  wire                    A_REN,
+  output wire [P_DATA_WIDTH-1:0] A_DOUT,
+  input  wire                    A_BIST_EN,
+  input  wire [P_ADDR_WIDTH-1:0] A_BIST_ADDR,
+  input  wire [P_DATA_WIDTH-1:0] A_BIST_DIN,
+  input  wire [P_DATA_WIDTH-1:0] A_BIST_BM,
+  input  wire                    A_BIST_MEN,
+  input  wire                    A_BIST_WEN,
+  input  wire                    A_BIST_REN,
+  input  wire                    A_BIST_CLK,
+  input  wire                    B_CLK,
+  input  wire                    B_DLY,
+  input  wire                    B_MEN,
+  input  wire [P_ADDR_WIDTH-1:0] B_ADDR,
+  input  wire [P_DATA_WIDTH-1:0] B_DIN,
+  input  wire [P_DATA_WIDTH-1:0] B_BM,
+  input  wire                    B_WEN,
+  input  wire                    B_REN,
+  output wire [P_DATA_WIDTH-1:0] B_DOUT,
+  input  wire                    B_BIST_EN,
+  input  wire [P_ADDR_WIDTH-1:0] B_BIST_ADDR,
+  input  wire [P_DATA_WIDTH-1:0] B_BIST_DIN,
+  input  wire [P_DATA_WIDTH-1:0] B_BIST_BM,
+  input  wire                    B_BIST_MEN,
+  input  wire                    B_BIST_WEN,
+  input  wire                    B_BIST_REN,
+  input  wire                    B_BIST_CLK
+);
+
+  reg  [P_DATA_WIDTH-1:0] words [0:(1 << P_ADDR_WIDTH) - 1];
+  reg  [P_DATA_WIDTH-1:0] a_word;
+  reg  [P_DATA_WIDTH-1:0] b_word;
+  int                     unit;
+  int                     memory;
+
+  // Take each side's test port while it is enabled
+  wire                    a_test = A_BIST_EN == 1'b1;
+  wire                    a_clock = a_test ? A_BIST_CLK : A_CLK;
+  wire [P_ADDR_WIDTH-1:0] a_address = a_test ? A_BIST_ADDR : A_ADDR;
+  wire [P_DATA_WIDTH-1:0] a_data = a_test ? A_BIST_DIN : A_DIN;
+  wire [P_DATA_WIDTH-1:0] a_mask = a_test ? A_BIST_BM : A_BM;
+  wire                    a_enable = a_test ? A_BIST_MEN : A_MEN;
+  wire                    a_write = a_test ? A_BIST_WEN : A_WEN;
+  wire                    a_read = a_test ? A_BIST_REN : A_REN;
+  wire [P_DATA_WIDTH-1:0] a_merged = (words[a_address] & ~a_mask) | (a_data & a_mask);
+
+  wire                    b_test = B_BIST_EN == 1'b1;
+  wire                    b_clock = b_test ? B_BIST_CLK : B_CLK;
+  wire [P_ADDR_WIDTH-1:0] b_address = b_test ? B_BIST_ADDR : B_ADDR;
+  wire [P_DATA_WIDTH-1:0] b_data = b_test ? B_BIST_DIN : B_DIN;
+  wire [P_DATA_WIDTH-1:0] b_mask = b_test ? B_BIST_BM : B_BM;
+  wire                    b_enable = b_test ? B_BIST_MEN : B_MEN;
+  wire                    b_write = b_test ? B_BIST_WEN : B_WEN;
+  wire                    b_read = b_test ? B_BIST_REN : B_REN;
+  wire [P_DATA_WIDTH-1:0] b_merged = (words[b_address] & ~b_mask) | (b_data & b_mask);
+
+  initial ofp_fault_pkg::locate($sformatf("%m"), unit, memory);
+
+  function automatic logic [P_DATA_WIDTH-1:0] seen(input int port, input logic [P_ADDR_WIDTH-1:0] at,
+                                                   input logic [P_DATA_WIDTH-1:0] word);
+    seen = word;
+    if (ofp_fault_pkg::hits(unit, memory, longint'(at), port))
+      seen[ofp_fault_pkg::fault_bit] = ofp_fault_pkg::fault_value;
+  endfunction
+
+  always @(posedge a_clock) begin
+    if (a_enable == 1'b1 && a_write == 1'b1) begin
+      words[a_address] <= a_merged;
+      if (a_read == 1'b1)
+        a_word <= seen(0, a_address, a_merged);
+    end else if (a_enable == 1'b1 && a_read == 1'b1) begin
+      a_word <= seen(0, a_address, words[a_address]);
+    end
+  end
+
+  always @(posedge b_clock) begin
+    if (b_enable == 1'b1 && b_write == 1'b1) begin
+      words[b_address] <= b_merged;
+      if (b_read == 1'b1)
+        b_word <= seen(1, b_address, b_merged);
+    end else if (b_enable == 1'b1 && b_read == 1'b1) begin
+      b_word <= seen(1, b_address, words[b_address]);
+    end
+  end
+
+  assign A_DOUT = a_word;
+  assign B_DOUT = b_word;
+
+endmodule
+
 module ofp_tb;
   import ofp_model_pkg::*;
 
@@ -83,10 +296,10 @@ module ofp_tb;
   longint      ring_cycle;
   ofp_model    model;
 
-  // Scan held inactive
+  // Scan held inactive, except scan_mode in the park run
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
   assign scan_in = 12'd0;
+  initial scan_mode = 1'b0;
 
   // Design
   ofp_top dut (
@@ -353,6 +566,9 @@ module ofp_tb;
   int          source_x0;
   int          source_x1;
   longint      accepted_words;
+  longint      refused_offers;
+  bit          log_accepts;
+  longint      accept_cycles [$];
   logic [63:0] marked_word;
   bit          marked_pending;
   longint      marked_cycle;
@@ -432,6 +648,8 @@ module ofp_tb;
     model.event_in(word);
     track_slice(word);
     accepted_words++;
+    if (log_accepts)
+      accept_cycles.push_back(cycle);
     if (after_marked_pending) begin
       after_marked_cycle = cycle;
       after_marked_pending = 0;
@@ -463,9 +681,13 @@ module ofp_tb;
         ev_valid = 1'b0;
       end
       @(negedge clk);
-      if (ev_valid && ev_ready === 1'b1 && rst_n === 1'b1) begin
-        accepted(ev_data);
-        void'(ev_queue.pop_front());
+      if (ev_valid && rst_n === 1'b1) begin
+        if (ev_ready === 1'b1) begin
+          accepted(ev_data);
+          void'(ev_queue.pop_front());
+        end else begin
+          refused_offers++;
+        end
       end
     end
   end
@@ -1262,12 +1484,24 @@ module ofp_tb;
   endfunction
 
   // Workload
+  // The window lasts until it has accepted the number of events that +events gives. Every cycle offers an
+  // event, so each cycle of the window either accepts one or refuses one.
   task automatic run_workload();
-    longint window_cycles;
+    longint window_events;
+    longint stall_cycles;
     longint accepted_at_start;
+    longint refused_at_start;
+    longint start_cycle;
+    longint window_accepted;
+    longint window_refused;
+    longint hundredths;
     real    start_ns;
-    real    rate;
+    real    window_ns;
     int     last_index;
+    if (!$value$plusargs("events=%d", window_events))
+      window_events = 20000;
+    if (!$value$plusargs("stream_stall=%d", stall_cycles))
+      stall_cycles = 0;
     start_up();
     set_slice_length(100);
     gate = GATE_OPEN;
@@ -1275,12 +1509,31 @@ module ofp_tb;
     source_rate = 100;
     source_on = 1;
     repeat (1000) @(posedge clk);
-    window_cycles = 20000;
+    note($sformatf("window of %0d events at the full offered rate", window_events));
     accepted_at_start = accepted_words;
+    refused_at_start = refused_offers;
+    start_cycle = cycle;
     start_ns = $realtime;
-    repeat (window_cycles) @(posedge clk);
-    rate = real'(accepted_words - accepted_at_start) / (($realtime - start_ns) / 1000.0);
-    note($sformatf("%0d events accepted in %0d cycles", accepted_words - accepted_at_start, window_cycles));
+    while (accepted_words - accepted_at_start < window_events) begin
+      @(posedge clk);
+
+      // Hold the stream off halfway, on request, so that both banks fill
+      if (stall_cycles > 0 && accepted_words - accepted_at_start >= window_events / 2) begin
+        note($sformatf("tn_tready held low for %0d cycles", stall_cycles));
+        ready_mode = 2;
+        repeat (stall_cycles) @(posedge clk);
+        ready_mode = 0;
+        stall_cycles = 0;
+      end
+      if ((cycle - start_cycle) % 100000 == 0)
+        note($sformatf("%0d events accepted, %0d refused", accepted_words - accepted_at_start,
+                       refused_offers - refused_at_start));
+    end
+    window_ns = $realtime - start_ns;
+    window_accepted = accepted_words - accepted_at_start;
+    window_refused = refused_offers - refused_at_start;
+    note($sformatf("window of %0d events: %0d accepted in %0d cycles, %0d offered events refused",
+                   window_events, window_accepted, cycle - start_cycle, window_refused));
     last_index = slice_index;
     while (slice_index == last_index)
       @(posedge clk);
@@ -1289,7 +1542,10 @@ module ofp_tb;
     if (tensors_checked < 2)
       fail($sformatf("only %0d tensors in the workload", tensors_checked));
     check_counters("workload");
-    $display("FIGURE mevents_per_s %0.1f", rate);
+
+    // Truncate to hundredths, so that only a window without refusals reads 100.00
+    hundredths = longint'($floor(real'(window_accepted) * 100000.0 / window_ns));
+    $display("FIGURE mevents_per_s %0d.%02d", hundredths / 100, hundredths % 100);
   endtask
 
   // Latency of the last event of a slice
@@ -1815,6 +2071,49 @@ module ofp_tb;
     wake();
   endtask
 
+  // Raise scan_mode with the domain parked. It overrides the clamp, the hold, the partition reset and the
+  // clock gate, so the partitions leave reset, clear their banks on the test clock and show it in STATUS
+  // through the clamp, while the sequencer stays parked.
+  task automatic scan_while_parked();
+    logic [31:0] b;
+    logic [31:0] data;
+    longint cause;
+    source_stop();
+    request_park();
+    b = next_boundary();
+    wait_rt(b);
+    push_event(cell_word(b, 200, 100));
+    drain_events();
+    wait_parked(cycle);
+    wait_tensors();
+    read_status(data);
+    if ((data & ST_CLEAR_DONE) != 0)
+      fail($sformatf("parked partitions report their banks cleared: STATUS %h", data));
+
+    note("scan_mode raised with the domain parked");
+    @(posedge clk);
+    #(drive_ns);
+    scan_mode = 1'b1;
+    cause = cycle;
+    repeat (10) @(posedge clk);
+    if (pw_req !== 1'b1)
+      fail("pw_req low in scan_mode");
+    wait_status(ST_CLEAR_DONE, ST_CLEAR_DONE, cause, 20000, "every partition's banks cleared in scan_mode");
+    note($sformatf("partitions report their banks cleared %0d cycles after scan_mode rose", cycle - cause));
+
+    note("scan_mode lowered with CTRL.PARK still set");
+    @(posedge clk);
+    #(drive_ns);
+    scan_mode = 1'b0;
+    cause = cycle;
+    repeat (10) @(posedge clk);
+    if (pw_req !== 1'b0)
+      fail("pw_req high after scan_mode fell with CTRL.PARK set");
+    wait_status(ST_CLEAR_DONE | ST_RUN | ST_PARKED, ST_PARKED, cause + SNAPSHOT_CYCLES, 400000,
+                "parked partitions after scan_mode");
+    wake();
+  endtask
+
   task automatic run_park();
     regulator_rise_ps = 5_000_000;
     regulator_fall_ps = 8_000_000;
@@ -1828,6 +2127,7 @@ module ofp_tb;
       note($sformatf("park with an event one cycle from partition %0d", k));
       park_at_boundary(k);
     end
+    scan_while_parked();
     park_by_timeout();
     reset_in_handshake();
     source_rate = 40;
@@ -2351,7 +2651,9 @@ module ofp_tb;
   endtask
 
   // Memory test
-  task automatic bist_and_check(logic [31:0] select, logic [31:0] done_mask, logic [31:0] fail_mask);
+  // Each STATUS fail bit must read as expected once the selected tests are done. A unit that was not
+  // tested keeps the result of its last test.
+  task automatic bist_and_check(logic [31:0] select, logic [31:0] done_mask, logic [31:0] fail_expected);
     logic [31:0] data;
     logic [31:0] seen;
     longint cause;
@@ -2387,31 +2689,73 @@ module ofp_tb;
     end
     if ((seen & done_mask) != done_mask)
       fail($sformatf("timed out waiting for BIST done: STATUS %h", data));
-    note($sformatf("memory test %0d done %0d cycles after the command", select, cycle - cause));
     read_status(data);
-    if ((data & fail_mask) != 0)
-      fail($sformatf("memory test reports a failure: STATUS %h", data));
+    note($sformatf("memory test %0d done %0d cycles after the command, STATUS %h", select, cycle - cause, data));
+    if ((data & (ST_TOP_FAIL | ST_PART_FAIL)) != fail_expected)
+      fail($sformatf("memory test reports failed units %h, expected %h: STATUS %h",
+                     data & (ST_TOP_FAIL | ST_PART_FAIL), fail_expected, data));
     wait_status(ST_RUN | ST_CLEAR_DONE | ST_BANKS, ST_RUN | ST_CLEAR_DONE | ST_BANKS, cycle, 400000, "running after the test");
     model.clear_stamps();
   endtask
 
+  // Stuck cells, one memory at a time: both accumulator memories with every unit tested, then each stamp
+  // memory of each partition with the partitions tested. STATUS names a unit, not the memory in it. Each
+  // accumulator memory also gets a stuck bit that only one port's reads show, at the value that the other
+  // port's reads alone would not catch if each port ran only part of the test.
+  localparam int TOP_ROUNDS = 4;
+  localparam int TOP_ROUND_PORT [TOP_ROUNDS] = '{-1, -1, 1, 0};
+
+  task automatic stuck_cell_tests();
+    int round;
+    int address;
+    int bit_index;
+    bit value;
+    round = 0;
+    for (int top_round = 0; top_round < TOP_ROUNDS; top_round++) begin
+      address = (389 * round + 1023) % 1024;
+      bit_index = (13 * round + 31) % 32;
+      value = 1'(round % 2);
+      note($sformatf("accumulator memory %0d: bit %0d of word %0d stuck at %0d on %0s", top_round % 2, bit_index,
+                     address, value, (TOP_ROUND_PORT[top_round] < 0) ? "both ports"
+                                     : (TOP_ROUND_PORT[top_round] == 0) ? "port A" : "port B"));
+      ofp_fault_pkg::set_fault(ofp_fault_pkg::TOP_UNIT, top_round % 2, address, bit_index, value,
+                               TOP_ROUND_PORT[top_round]);
+      bist_and_check(32'd3, ST_TOP_DONE | ST_PART_DONE, ST_TOP_FAIL);
+      ofp_fault_pkg::clear_fault();
+      round++;
+    end
+    note("every memory without a stuck cell");
+    bist_and_check(32'd3, ST_TOP_DONE | ST_PART_DONE, 32'd0);
+    for (int partition = 0; partition < 4; partition++)
+      for (int memory = 0; memory < 4; memory++) begin
+        address = (389 * round) % 1024;
+        bit_index = (23 * round + 7) % 64;
+        value = 1'(round % 2);
+        note($sformatf("partition %0d, stamp memory %0d: bit %0d of word %0d stuck at %0d", partition, memory,
+                       bit_index, address, value));
+        ofp_fault_pkg::set_fault(partition, memory, address, bit_index, value);
+        bist_and_check(32'd2, ST_PART_DONE, ST_PART_FAIL & (32'd1 << (13 + partition)));
+        ofp_fault_pkg::clear_fault();
+        round++;
+      end
+  endtask
+
   task automatic run_bist();
     start_up();
-    note("memory test of the top and partition memories");
-    bist_and_check(32'd3, ST_TOP_DONE | ST_PART_DONE, ST_TOP_FAIL | ST_PART_FAIL);
+    stuck_cell_tests();
     configure(100, 10, 0, 1000, 50, 3, 1024);
     traffic_and_compare(3000);
     note("memory test of the partition memories alone");
     pulse_rst();
     wait_ring_ready();
     wait_run(rst_release_cycle);
-    bist_and_check(32'd2, ST_PART_DONE, ST_PART_FAIL);
+    bist_and_check(32'd2, ST_PART_DONE, 32'd0);
     traffic_and_compare(2000);
     note("memory test of the top memories alone");
     pulse_rst();
     wait_ring_ready();
     wait_run(rst_release_cycle);
-    bist_and_check(32'd1, ST_TOP_DONE, ST_TOP_FAIL);
+    bist_and_check(32'd1, ST_TOP_DONE, 32'd0);
     traffic_and_compare(2000);
   endtask
 
@@ -2482,12 +2826,16 @@ module ofp_tb;
   localparam int POSITION_DX [8] = '{-1, 0, 1, -1, 1, -1, 0, 1};
   localparam int POSITION_DY [8] = '{-1, -1, -1, 0, 0, 1, 1, 1};
 
+  // Count the positions in a variable, so that Verilator keeps the searches below as loops. Unrolled, each
+  // pass would hold its own copy of expected_flow, and the bench would take many minutes to compile.
+  int positions = 8;
+
   function automatic void window_case(int position, int window, output int helpers [2],
                                       output logic [32:0] expected);
     int age [3][3];
     longint n;
-    for (int first = 0; first < 8; first++)
-      for (int second = first + 1; second < 8; second++) begin
+    for (int first = 0; first < positions; first++)
+      for (int second = first + 1; second < positions; second++) begin
         if (first == position || second == position)
           continue;
         foreach (age[j, i])
@@ -2542,6 +2890,42 @@ module ofp_tb;
     return expected_flow(age, 3, 1, n);
   endfunction
 
+  // Nearly flat fit
+  // Three neighbours WINDOW, WINDOW - 1 and WINDOW - 2 old, the oldest at the given position, so that the
+  // fit is nearly flat and its flow large. Without the oldest neighbour the event has no flow.
+  function automatic int plateau_y(int partition);
+    return 45 * partition + 24;
+  endfunction
+
+  function automatic void plateau_case(int position, int window, output int others [2], output logic [32:0] expected);
+    int age [3][3];
+    longint n;
+    int size;
+    int best;
+    logic [32:0] flow;
+    best = -1;
+    expected = 33'd0;
+    others = '{0, 0};
+    for (int first = 0; first < positions; first++)
+      for (int second = 0; second < positions; second++) begin
+        if (first == second || first == position || second == position)
+          continue;
+        foreach (age[j, i])
+          age[j][i] = 0;
+        age[POSITION_DY[position] + 1][POSITION_DX[position] + 1] = window;
+        age[POSITION_DY[first] + 1][POSITION_DX[first] + 1] = window - 1;
+        age[POSITION_DY[second] + 1][POSITION_DX[second] + 1] = window - 2;
+        flow = expected_flow(age, 3, 1, n);
+        size = (flow[15] ? -int'(signed'(flow[15:0])) : int'(flow[15:0]))
+             + (flow[31] ? -int'(signed'(flow[31:16])) : int'(flow[31:16]));
+        if (flow[32] && size > best) begin
+          best = size;
+          others = '{first, second};
+          expected = flow;
+        end
+      end
+  endfunction
+
   task automatic window_limit_cases();
     int windows [2];
     logic [31:0] fired [2];
@@ -2549,8 +2933,10 @@ module ofp_tb;
     int helpers [2];
     logic [32:0] expected;
     logic [31:0] t;
+    int others [2];
     windows = '{32768, 32767};
     note("a neighbour exactly WINDOW old at each position in each partition, WINDOW 32,768 and 32,767");
+    note("the same with two more neighbours one and two units younger, the fit nearly flat");
     note("three neighbours 32,768 old on each side of an event in each partition, the fit saturated");
     configure(4096, 1, 0, windows[0], 10, 3, 1);
 
@@ -2569,6 +2955,17 @@ module ofp_tb;
               if (saturation_neighbour(side, position))
                 push_event(cell_word(fired[0], saturation_x(side) + POSITION_DX[position],
                                      window_case_y(p) + POSITION_DY[position]));
+
+      // Oldest plateau neighbours, then the two younger ones a unit apart
+      for (int age_step = 0; age_step < 3; age_step++)
+        for (int p = 0; p < 4; p++)
+          for (int position = 0; position < 8; position++) begin
+            int neighbour;
+            plateau_case(position, windows[round], others, expected);
+            neighbour = (age_step == 0) ? position : others[age_step - 1];
+            push_event(cell_word(fired[round] + 32'(age_step), window_case_x(round, position) + POSITION_DX[neighbour],
+                                 plateau_y(p) + POSITION_DY[neighbour]));
+          end
       drain_events();
     end
 
@@ -2589,8 +2986,10 @@ module ofp_tb;
                                  window_case_y(p) + POSITION_DY[helpers[h]]));
         end
       for (int p = 0; p < 4; p++)
-        for (int position = 0; position < 8; position++)
+        for (int position = 0; position < 8; position++) begin
           push_event(cell_word(t, window_case_x(round, position), window_case_y(p)));
+          push_event(cell_word(t, window_case_x(round, position), plateau_y(p)));
+        end
       if (round == 0)
         for (int p = 0; p < 4; p++)
           for (int side = 0; side < SATURATION_SIDES; side++)
@@ -2613,6 +3012,12 @@ module ofp_tb;
           expect_tile(index[round], window_case_x(round, position), window_case_y(p), expected[31:0],
                       $sformatf("neighbour at (%0d, %0d) exactly WINDOW %0d old", POSITION_DX[position],
                                 POSITION_DY[position], windows[round]));
+          plateau_case(position, windows[round], others, expected);
+          if (!expected[32])
+            fail($sformatf("no plateau gives flow for position %0d", position));
+          expect_tile(index[round], window_case_x(round, position), plateau_y(p), expected[31:0],
+                      $sformatf("nearly flat fit with its oldest neighbour at (%0d, %0d) exactly WINDOW %0d old",
+                                POSITION_DX[position], POSITION_DY[position], windows[round]));
         end
     for (int p = 0; p < 4; p++)
       for (int side = 0; side < SATURATION_SIDES; side++) begin
@@ -2621,6 +3026,133 @@ module ofp_tb;
           fail($sformatf("no flow in the saturated fit of side %0d", side));
         expect_tile(index[0], saturation_x(side), window_case_y(p), expected[31:0],
                     $sformatf("three neighbours %0d old on side %0d, fit saturated", windows[0], side));
+      end
+  endtask
+
+  // Neighbours older than a scrub sweep
+  // A cell in every lane of every bank of each partition, and two cells beside it one and two units
+  // younger. An event that sees all three SWEEP_AGE units later has a nearly flat fit and a large flow,
+  // and none if the scrub took any of the three. The cases start where bit 14 of the stamp stays set
+  // until the events, since the scrub's age subtracts the stamp from its estimate.
+  localparam int SWEEP_AGE = 6000;
+
+  function automatic int sweep_case_x(int index);
+    return 256 + 8 * (index % 8) + 4 * ((index / 4) % 2) + index % 4;
+  endfunction
+
+  function automatic int sweep_case_y(int partition, int index);
+    return 45 * partition + 10 + 3 * (index / 8);
+  endfunction
+
+  function automatic logic [31:0] add_flow(logic [31:0] sum, logic [31:0] flow);
+    return {16'(sat_range(longint'(signed'(sum[31:16])) + longint'(signed'(flow[31:16])), -32768, 32767)),
+            16'(sat_range(longint'(signed'(sum[15:0])) + longint'(signed'(flow[15:0])), -32768, 32767))};
+  endfunction
+
+  task automatic sweep_age_cases(logic [31:0] deadline);
+    logic [31:0] t;
+    logic [31:0] offset;
+    logic [31:0] expected_tiles [int];
+    logic [32:0] expected;
+    int age [3][3];
+    int index;
+    int tile;
+    longint n;
+    t = rt_us();
+    offset = t % 32768;
+    if (offset < 16384)
+      t += 16384 - offset;
+    else if (offset > 32767 - SWEEP_AGE - 500)
+      t += 32768 - offset + 16384;
+    if ((deadline - t - SWEEP_AGE - 5000) >= 32'h8000_0000) begin
+      fail("no room for the cases older than a sweep before the deadline");
+      return;
+    end
+    note($sformatf("cells in every lane and bank of each partition, seen again %0d units later", SWEEP_AGE));
+    wait_rt(t);
+    for (int step = 0; step < 3; step++)
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < 16; c++)
+          case (step)
+            0:       push_event(cell_word(t, sweep_case_x(c), sweep_case_y(p, c)));
+            1:       push_event(cell_word(t + 1, sweep_case_x(c) - 2, sweep_case_y(p, c) + 1));
+            default: push_event(cell_word(t + 2, sweep_case_x(c) - 1, sweep_case_y(p, c) + 2));
+          endcase
+    drain_events();
+    wait_rt(t + SWEEP_AGE);
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 16; c++)
+        push_event(cell_word(t + SWEEP_AGE, sweep_case_x(c) - 1, sweep_case_y(p, c) + 1));
+    drain_events();
+    index = index_of(t + SWEEP_AGE);
+
+    // Expected sums, two events to a tile in some partitions
+    foreach (age[j, i])
+      age[j][i] = 0;
+    age[0][2] = SWEEP_AGE;
+    age[1][0] = SWEEP_AGE - 1;
+    age[2][1] = SWEEP_AGE - 2;
+    expected = expected_flow(age, 3, 1024, n);
+    if (!expected[32] || expected[31:0] == 0)
+      fail("the cases older than a sweep give no flow");
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 16; c++) begin
+        tile = tile_of(sweep_case_x(c) - 1, sweep_case_y(p, c) + 1);
+        if (!expected_tiles.exists(tile))
+          expected_tiles[tile] = 32'd0;
+        expected_tiles[tile] = add_flow(expected_tiles[tile], expected[31:0]);
+      end
+    wait_rt(next_boundary());
+    push_event(cell_word(rt_us(), 310, 175));
+    drain_events();
+    wait_tensors();
+    foreach (expected_tiles[tile_index])
+      if (!kept.exists(index))
+        fail($sformatf("tensor of slice %0d missing", index));
+      else if (kept[index].tiles[tile_index] !== expected_tiles[tile_index])
+        fail($sformatf("cells older than a sweep: tile %0d of slice %0d holds %h, expected %h", tile_index, index,
+                       kept[index].tiles[tile_index], expected_tiles[tile_index]));
+  endtask
+
+  // A neighbour a few units old at each position in each partition, with two helpers one unit old, each case
+  // alone in its tile, so that every bit of a small age shows in the tile's sum
+  task automatic small_age_cases();
+    int helpers [2];
+    int age;
+    int index;
+    logic [32:0] expected;
+    logic [31:0] t;
+    note("a neighbour 2 to 9 units old at each position in each partition, the fit unsaturated");
+    configure(600, 1, 0, 1000, 100, 3, 1);
+    t = next_boundary() + 20;
+    wait_rt(t);
+
+    // Oldest neighbours first, then the helpers, then the events
+    for (age = 9; age >= 2; age--)
+      for (int p = 0; p < 4; p++)
+        push_event(cell_word(t - age, window_case_x(0, age - 2) + POSITION_DX[age - 2],
+                             45 * p + 12 + POSITION_DY[age - 2]));
+    for (int p = 0; p < 4; p++)
+      for (int position = 0; position < 8; position++) begin
+        window_case(position, position + 2, helpers, expected);
+        for (int h = 0; h < 2; h++)
+          push_event(cell_word(t - 1, window_case_x(0, position) + POSITION_DX[helpers[h]],
+                               45 * p + 12 + POSITION_DY[helpers[h]]));
+      end
+    for (int p = 0; p < 4; p++)
+      for (int position = 0; position < 8; position++)
+        push_event(cell_word(t, window_case_x(0, position), 45 * p + 12));
+    drain_events();
+    index = index_of(t);
+    flush();
+    for (int p = 0; p < 4; p++)
+      for (int position = 0; position < 8; position++) begin
+        window_case(position, position + 2, helpers, expected);
+        if (!expected[32])
+          fail($sformatf("no helper pair gives flow for position %0d", position));
+        expect_tile(index, window_case_x(0, position), 45 * p + 12, expected[31:0],
+                    $sformatf("neighbour at (%0d, %0d) %0d units old in partition %0d", POSITION_DX[position],
+                              POSITION_DY[position], position + 2, p));
       end
   endtask
 
@@ -2640,6 +3172,7 @@ module ofp_tb;
     start_up();
     keep_tensors = 1;
     window_limit_cases();
+    small_age_cases();
     configure(600, 1, 0, 1000, 100, 2, 1024);
 
     note("slices whose events give no flow: empty neighbourhoods, refractory drops, singular fits");
@@ -2724,7 +3257,7 @@ module ofp_tb;
 
     // Cells quiet for a stamp wrap
     note("cells left quiet for more than one stamp wrap");
-    configure(4096, 1, 0, 1000, 1000, 3, 1024);
+    configure(4096, 1, 0, SWEEP_AGE + 2000, 1000, 3, 1024);
 
     // Place the quiet cells in local rows of both parities, and so in all four stamp banks of each partition
     for (int p = 0; p < 8; p++) begin
@@ -2750,6 +3283,8 @@ module ofp_tb;
     foreach (lane_xs[c])
       push_event(cell_word(t0, lane_xs[c], lane_ys[c]));
     drain_events();
+
+    sweep_age_cases(t0 + 40000);
 
     // Stop the other traffic well before the quiet cells turn stale, so that only each partition's own
     // estimate of the current stamp can age them out
@@ -2850,6 +3385,66 @@ module ofp_tb;
     push_event(cell_word(rt_us(), x, y));
   endtask
 
+  // Scrub of a bank that is busy in two cycles of every slot
+  // Partition 0 alternates events that write its bank 2 (odd local row, column bit 2 clear) with events of
+  // even local rows, and partition 1 does the same for its bank 1 (even local row, column bit 2 set). The
+  // bank is then idle in the second cycle of one slot and the third of the next, so a scrub write is due in
+  // a busy cycle after every read, and must wait for the next idle one. Stale cells of those banks are
+  // probed after a stamp wrap, from a cell below with a helper beside it.
+  localparam int ALTERNATION_CELLS = 5;
+  localparam int ALTERNATION_START = 45000;
+  localparam int ALTERNATION_PROBE = 65540;
+
+  function automatic int alternation_x(int partition, int index);
+    return 8 * (5 + 6 * index) + ((partition == 0) ? 1 : 5);
+  endfunction
+
+  function automatic int alternation_y(int partition, int index);
+    return 45 * partition + 4 + 8 * index + partition;
+  endfunction
+
+  task automatic scrub_alternation();
+    logic [31:0] t0;
+    int step;
+    int item;
+    int column;
+    int stale;
+    configure(34000, 1, 0, 1000, 10, 2, 1);
+    note("stale cells in bank 2 of partition 0 and bank 1 of partition 1");
+    t0 = rt_us();
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < ALTERNATION_CELLS; c++)
+        push_event(cell_word(t0, alternation_x(p, c), alternation_y(p, c)));
+    drain_events();
+    wait_rt(t0 + ALTERNATION_START);
+    note("both partitions alternate a write of the bank with a read of the other row parity");
+    step = 0;
+    item = 0;
+    while (item < 3 * ALTERNATION_CELLS + 80) begin
+      column = 256 + 8 * ((step / 2) % 8);
+      for (int p = 0; p < 2; p++) begin
+        if (step % 2 == 0) begin
+          feed_cell(column + ((p == 0) ? 2 : 6), (p == 0) ? 40 : 86);
+        end else if (item < 3 * ALTERNATION_CELLS && time_reached(t0 + ALTERNATION_PROBE)) begin
+          // Helper, other traffic, then the probe below the stale cell
+          stale = item / 3;
+          case (item % 3)
+            0:       feed_cell(alternation_x(p, stale) - 1, alternation_y(p, stale) + 1);
+            1:       feed_cell(column + 4, (p == 0) ? 43 : 87);
+            default: feed_cell(alternation_x(p, stale), alternation_y(p, stale) + 1);
+          endcase
+        end else begin
+          feed_cell(column + 4, (p == 0) ? 43 : 87);
+        end
+      end
+      if (step % 2 == 1 && (item > 0 || time_reached(t0 + ALTERNATION_PROBE)))
+        item++;
+      step++;
+    end
+    note($sformatf("%0d steps of alternating events", step));
+    flush();
+  endtask
+
   task automatic run_scrub();
     logic [31:0] t0;
     logic [31:0] second;
@@ -2912,6 +3507,160 @@ module ofp_tb;
     end
     note($sformatf("%0d steps of two events", step));
     flush();
+    scrub_alternation();
+  endtask
+
+  // Queues and flow control
+  localparam int FIRST_FALL_EVENTS = 46;
+  localparam int STEADY_EVENTS     = 30;
+  localparam int BANK_WAIT_MOST    = 3;
+  localparam int BURST_PHASES      = 5;
+  localparam int BURST_SIZES [BURST_PHASES] = '{90, 45, 23, 23, 12};
+
+  // Event in local rows 2 to 44 of a partition, which have no boundary copy
+  function automatic logic [63:0] own_row_event(int partition, logic [31:0] t);
+    return cell_word(t, $urandom_range(319, 0), 45 * partition + $urandom_range(43, 1));
+  endfunction
+
+  // Offer one partition's events in every cycle to the empty design
+  task automatic fill_partition(int partition);
+    longint accepted_before;
+    longint refused_before;
+    longint accepted_at_fall;
+    int     wrong_gaps;
+    repeat (800) @(posedge clk);
+    accepted_before = accepted_words;
+    refused_before = refused_offers;
+    accept_cycles.delete();
+    log_accepts = 1;
+    for (int i = 0; i < FIRST_FALL_EVENTS + STEADY_EVENTS + 1; i++)
+      push_event(own_row_event(partition, rt_us()));
+    while (refused_offers == refused_before && ev_queue.size() > 0)
+      @(posedge clk);
+    accepted_at_fall = accepted_words - accepted_before;
+    drain_events();
+    log_accepts = 0;
+    if (accepted_at_fall != FIRST_FALL_EVENTS)
+      fail($sformatf("partition %0d: %0d events accepted before ev_ready first fell, not %0d", partition,
+                     accepted_at_fall, FIRST_FALL_EVENTS));
+
+    // Check the spacing of the accepts after the first fall
+    wrong_gaps = 0;
+    for (int i = int'(accepted_at_fall) + 1; i < accept_cycles.size(); i++)
+      if (accept_cycles[i] - accept_cycles[i - 1] != 3) begin
+        if (wrong_gaps == 0)
+          fail($sformatf("partition %0d: accept %0d came %0d cycles after the one before, not 3", partition, i,
+                         accept_cycles[i] - accept_cycles[i - 1]));
+        wrong_gaps++;
+      end
+    note($sformatf("partition %0d: %0d events accepted before ev_ready fell, then %0d accepts %0s three cycles apart",
+                   partition, accepted_at_fall, accept_cycles.size() - accepted_at_fall,
+                   (wrong_gaps == 0) ? "all" : "not all"));
+  endtask
+
+  // Hold tn_tready low through two slices at one event a cycle, spread over the partitions in turn. Each
+  // slice lasts 3,000 cycles, so the flush's tensors have left before its slice ends.
+  task automatic stream_held_off();
+    longint refused_before;
+    longint accepted_at_wait;
+    longint deadline;
+    int     first_index;
+    int     partition;
+    configure(300, 10, 0, 1000, 50, 3, 1);
+    flush();
+    first_index = int'(slice_index);
+    note($sformatf("tn_tready held low from slice %0d on, one event a cycle", first_index));
+    ready_mode = 2;
+    refused_before = refused_offers;
+    partition = 0;
+    deadline = cycle + 20000;
+    while (int'(slice_index) < first_index + 2 && cycle < deadline) begin
+      @(posedge clk);
+      if (ev_queue.size() == 0) begin
+        push_event(own_row_event(partition, rt_us()));
+        partition = (partition + 1) % 4;
+      end
+    end
+    if (int'(slice_index) < first_index + 2)
+      fail("no event of the third slice was accepted");
+    if (refused_offers != refused_before)
+      fail($sformatf("%0d offers refused with tn_tready low before any event waited for its bank",
+                     refused_offers - refused_before));
+
+    // The event of the third slice waits for the bank of the first, which the stream holds
+    accepted_at_wait = accepted_words;
+    repeat (1000) begin
+      @(posedge clk);
+      if (ev_queue.size() == 0) begin
+        push_event(own_row_event(partition, rt_us()));
+        partition = (partition + 1) % 4;
+      end
+    end
+    note($sformatf("%0d events accepted behind the event that waits for its bank", accepted_words - accepted_at_wait));
+    if (accepted_words - accepted_at_wait > BANK_WAIT_MOST)
+      fail($sformatf("%0d events accepted behind an event that waits for its bank, at most %0d",
+                     accepted_words - accepted_at_wait, BANK_WAIT_MOST));
+    if (refused_offers == refused_before)
+      fail("ev_ready did not fall while an event waited for its bank");
+    ready_mode = 0;
+    drain_events();
+    flush();
+  endtask
+
+  // Fire a row in each partition, then the row below it in phases, each given to partitions 0 and 1 in turn
+  // or to 2 and 3 in turn. Each event of the second row has the three cells above it as neighbours, so
+  // every result has flow. Two partitions at one event a cycle fill their queues, and the other pair
+  // starts before those have drained, so that all four partitions return results at their full rate for
+  // about 200 cycles, faster than the merge writes them.
+  task automatic flow_burst(int x0);
+    logic [31:0] t;
+    int last [4];
+    int next [4];
+    foreach (last[p]) begin
+      last[p] = 0;
+      for (int phase = p / 2; phase < BURST_PHASES; phase += 2)
+        last[p] += BURST_SIZES[phase];
+    end
+    t = rt_us();
+    for (int p = 0; p < 4; p++)
+      for (int x = 0; x <= last[p] + 1; x++)
+        push_event(cell_word(t, x0 + x, 45 * p + 20));
+    drain_events();
+    wait_rt(t + 5);
+    t = rt_us();
+    foreach (next[p])
+      next[p] = 1;
+    for (int phase = 0; phase < BURST_PHASES; phase++)
+      for (int i = 0; i < BURST_SIZES[phase]; i++)
+        for (int p = 2 * (phase % 2); p < 2 * (phase % 2) + 2; p++) begin
+          push_event(cell_word(t, x0 + next[p], 45 * p + 21));
+          next[p]++;
+        end
+    drain_events();
+  endtask
+
+  task automatic run_queues();
+    start_up();
+
+    // One partition at a time, within one long slice
+    configure(10000, 10, 0, 1000, 50, 3, 1);
+    note("one partition's events in every cycle, from an empty design");
+    for (int p = 0; p < 4; p++)
+      fill_partition(p);
+
+    stream_held_off();
+
+    note("results with flow from all four partitions at once");
+    flow_burst(0);
+    flush();
+
+    note("rst_n while results of all four partitions wait for the merge");
+    flow_burst(160);
+    repeat (15) @(posedge clk);
+    pulse_rst();
+    wait_ring_ready();
+    wait_run(rst_release_cycle);
+    traffic_and_compare(1500);
   endtask
 
   task automatic run_test(string name);
@@ -2927,6 +3676,7 @@ module ofp_tb;
       "bist":      run_bist();
       "flowcases": run_flowcases();
       "scrub":     run_scrub();
+      "queues":    run_queues();
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2944,6 +3694,8 @@ module ofp_tb;
     source_x0 = 0;
     source_x1 = 319;
     accepted_words = 0;
+    refused_offers = 0;
+    log_accepts = 0;
     marked_pending = 0;
     after_marked_pending = 0;
     keep_tensors = 0;
@@ -2971,8 +3723,16 @@ module ofp_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+    // Give a long workload window twice its own time on top of the default
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
+      longint events;
+      real clock_ns;
       watchdog_us = 20000;
+      if (!$value$plusargs("period_ns=%f", clock_ns))
+        clock_ns = 10.0;
+      if ($value$plusargs("events=%d", events))
+        watchdog_us += int'(2.0 * real'(events) * clock_ns / 1000.0);
+    end
     fork
       begin
         #(watchdog_us * 1us);

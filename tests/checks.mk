@@ -94,3 +94,27 @@ ofp_top-flat: ofp_top-flat-slow ofp_top-flat-fast
 
 netlist-checks: ofp_flow-scan ofp_top-scan ofp_top-xprop-rtl ofp_top-xprop ofp_top-flat
 .PHONY: ofp_top-xprop ofp_top-xprop-rtl ofp_top-flat netlist-checks
+
+# Long workload window in the simulator, outside sign-off's bench: every offered event must be accepted.
+# BENCH_LONG_ARGS adds plusargs, such as +stream_stall=30000 to hold the stream off halfway.
+BENCH_LONG_DIR    ?= $(BUILD)/bench-long
+BENCH_LONG_EVENTS ?= 1000000
+BENCH_LONG_ARGS   ?=
+BENCH_LONG_LOG    := $(BENCH_LONG_DIR)/sim.log
+BENCH_LONG_LINE   := ^ofp_tb workload: window of $(BENCH_LONG_EVENTS) events: [0-9]+ accepted in [0-9]+ cycles, [0-9]+ offered events refused
+
+bench-long: tb/files.f tb/ofp_tb.sv tb/ofp_regulator.sv model/ofp_model_pkg.sv
+	@mkdir -p $(BENCH_LONG_DIR)
+	@echo "Long workload: $(BENCH_LONG_EVENTS) events, log in $(BENCH_LONG_LOG)"
+	$(call check_simulation,tb/files.f,ofp_tb,$(BENCH_LONG_DIR),$(BENCH_LONG_LOG),+test=workload \
+	  +events=$(BENCH_LONG_EVENTS) +period_ns=10 $(BENCH_LONG_ARGS))
+	@summary=$$(grep -E '$(BENCH_LONG_LINE)' $(BENCH_LONG_LOG)); \
+	if [ -z "$$summary" ]; then echo "bench-long: FAIL, no window summary in $(BENCH_LONG_LOG)"; exit 1; fi; \
+	refused=$$(echo "$$summary" | sed -E 's/.* ([0-9]+) offered events refused.*/\1/'); \
+	echo "bench-long: $$refused of the offered events refused"; \
+	if grep -q '^BENCH FAIL' $(BENCH_LONG_LOG) || [ "$$(tail -n 1 $(BENCH_LONG_LOG))" != 'BENCH PASS' ]; then \
+	  echo "bench-long: FAIL, the bench did not pass"; exit 1; fi; \
+	if [ "$$refused" != 0 ]; then echo "bench-long: FAIL, $$refused events refused"; exit 1; fi; \
+	echo "bench-long: PASS"
+
+.PHONY: bench-long

@@ -46,6 +46,7 @@ check model_selftest model_selftest
 # Sign-off of the sources: lock, design and bench, then coverage and mutants
 check flow_bench signoff_check build/ci/signoff/flow_bench signoff/ofp_flow.toml --only lock,design,bench
 check top_bench signoff_check build/ci/signoff/top_bench signoff/ofp_top.toml --only lock,design,bench,coverage,mutants
+check flow_mutants signoff_check build/ci/signoff/flow_mutants signoff/ofp_flow.toml --only mutants
 
 # Partition flow through global placement, its floorplan check and equivalence
 check flow_place make ofp_flow-place
