@@ -517,7 +517,9 @@ Registers
    * - 0
      - ``RUN``: partitions powered, configured and cleared
    * - 1
-     - ``PARKED``: supply off and partitions isolated
+     - ``PARKED``: supply off and partitions isolated. It shows the
+       sequencer's state, so it stays 1 while ``scan_mode`` overrides the
+       isolation of parked partitions
    * - 2
      - Accumulator banks cleared after reset
    * - 6:3
