@@ -32,3 +32,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 031,2026-12-23,ofp_top,bench,,,,,,,,workload trace: merge busy in 12814 of 12824 cycles; results without flow retired at once (28d8fd3); 1000000-event window 7 refused; router buffers (b796494): none refused
 032,2026-12-23,ofp_top,detailed route,1.505,0.000,0.134,0,0,110909,,notch event pins 0.25 um inside the outline (70067a8): router violations 66 to 0; 0.005 um inside gave 66 spacing faults
 033,2026-12-23,ofp_top,sign-off,1.516,0.000,0.094,0,0,107224,741590,top from b796494 with 70067a8: layout and timing checks passed (21); drc lvs bench and levels not run; drop 0.93% against 1.0% at 196.9 mW; placed utilization 51.3% against 54%; flat timing +1.515/+0.094 ns; scan and four-state pass
+034,2026-12-23,ofp_top ofp_flow,bench,,,,,,,,queues fault and scan-override tests (f44eb66); bench-long 1000000 events 0 refused 100.00; stalled stream 12851 refused fails; mutants partition 27/30 17/20 top 26/30 18/20 seed 2 26/30 19/20
