@@ -8,23 +8,23 @@ ofp_flow,excepted_endpoints,0
 ofp_flow,exceptions,4
 ofp_flow,hold_slack_ns,0.127059
 ofp_flow,period_ns,10
-ofp_flow,power_mw,38.8061
+ofp_flow,power_mw,38.5956
 ofp_flow,setup_slack_ns,1.63959
 ofp_flow,synth_cells,25210
 ofp_flow,timed_endpoints,13074
 ofp_flow,wire_length_um,1.36513e+06
 ofp_top,bench_latency_cycles,29
 ofp_top,bench_mevents_per_s,100
-ofp_top,cell_area_um2,540377
+ofp_top,cell_area_um2,741589
 ofp_top,core_area_um2,2.00666e+06
 ofp_top,die_area_um2,1.25994e+07
 ofp_top,excepted_endpoints,1828
 ofp_top,exceptions,11
-ofp_top,hold_slack_ns,0.098462
+ofp_top,hold_slack_ns,0.094137
 ofp_top,max_delays_ns,10
 ofp_top,period_ns,10
-ofp_top,power_mw,185.817
-ofp_top,setup_slack_ns,1.47405
-ofp_top,synth_cells,24715
-ofp_top,timed_endpoints,34357
-ofp_top,wire_length_um,2.07142e+06
+ofp_top,power_mw,196.046
+ofp_top,setup_slack_ns,1.51636
+ofp_top,synth_cells,33872
+ofp_top,timed_endpoints,46603
+ofp_top,wire_length_um,2.48254e+06
