@@ -27,7 +27,7 @@ endef
 
 # Run layout script $(1) of a level, logging to $(2)
 define layout
-timeout $(LAYOUT_TIMEOUT) laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+timeout $(LAYOUT_TIMEOUT) laypnr -threads $(or $(LAYOUT_THREADS),$(THREADS)) -exit $(1) > $(2) 2>&1 \
   || { tail -40 $(2); exit 1; }
 endef
 
