@@ -166,6 +166,12 @@ $(1)-placed-views:
 .PHONY: $(1)-views $(1)-placed-views
 endef
 
+# Pin the partition's layout thread count, which its results follow
+ofp_flow_LAYOUT_THREADS := 4
+$(addprefix $(BUILD)/ofp_flow/,floorplan.odb floorplan.def place.odb place.def place.v cts.odb cts.def \
+  global_route.odb global_route.guide final.odb final.def final.v ofp_flow.lef ofp_flow_slow.lib ofp_flow_typ.lib \
+  ofp_flow_fast.lib): LAYOUT_THREADS = $(ofp_flow_LAYOUT_THREADS)
+
 $(eval $(call synthesis_rules,ofp_flow))
 $(eval $(call layout_rules,ofp_flow))
 $(eval $(call backend_rules,ofp_flow))

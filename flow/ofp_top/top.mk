@@ -15,11 +15,17 @@ ofp_top_JUNCTION   := doc/images/ofp_top_junction.png
 
 ofp_top_OUT        := $(BUILD)/ofp_top
 ofp_top_SCRIPTS    := flow/ofp_top/settings.tcl
-ofp_top_LAYOUT_ENV := PLATFORM_DIR='$(PLATFORM_DIR)' \
+ofp_top_LAYOUT_ENV  = PLATFORM_DIR='$(PLATFORM_DIR)' \
                       LEFS='$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ofp_top_MACRO_LEFS)' \
                       LIBS='$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ofp_top_MACRO_LIBS)' \
                       NETLIST='$(ofp_top_OUT)/synth.v' SDC='$(ofp_top_SDC)' RESULTS='$(ofp_top_OUT)' \
-                      THREADS='$(THREADS)'
+                      THREADS='$(or $(LAYOUT_THREADS),$(THREADS))'
+
+# Pin the layout's thread count, which its results follow
+ofp_top_LAYOUT_THREADS := 8
+$(addprefix $(ofp_top_OUT)/,floorplan.odb floorplan.def pdn.odb pdn.def place.odb place.def place.v route.odb \
+  route.def cts.odb cts.def global_route.odb global_route.guide final.odb final.def final.v): \
+  LAYOUT_THREADS = $(ofp_top_LAYOUT_THREADS)
 
 # Synthesis, with the partition as a macro by its timing view
 $(eval $(call synthesis_rules,ofp_top))
