@@ -95,3 +95,47 @@ tool-check:
 	  echo "found $$tool"; \
 	done
 .PHONY: tool-check
+
+# Mutant proofs
+#
+# Synthesize the mutated unit $(1) from sources $(2) with macro libraries $(3) (a shell word list) into folder $(4), and prove
+# the netlist against the original sources $(5) after reset $(6) held for $(7) cycles. The verdict goes
+# to $(4)/result.json as equivalent, different or undecided; a refused job or a crash stops the recipe.
+MUTANT_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+define mutant_equivalence
+work=$$(mkdir -p $(4) && cd $(4) && pwd -P)/equivalence && rm -rf $$work $(4)/result.json && mkdir -p $$work/in && \
+start=$$(date +%s) && \
+libraries=$$(for lib in $(3); do printf ' --lib %s' $$lib; done); \
+listed=$$(for lib in $(3); do printf ", '%s'" $$lib; done); \
+timeout $(SYNTH_TIMEOUT) gatesyn --top $(1) --lib $(MUTANT_LIB) $$libraries \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --same-polarity --threads $(THREADS) --stages $$work/in/stages \
+  -o $$work/in/net.v $(2) > $$work/synth.log 2>&1 || { tail -20 $$work/synth.log; exit 1; }; \
+gatesyn ref --top $(1) --lib $(MUTANT_LIB) $$libraries --findings $$work/in/ref.found \
+  -o $$work/in/ref.v $(5) > $$work/ref.log 2>&1 || { tail -20 $$work/ref.log; exit 1; }; \
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: ['$(MUTANT_LIB)'$$listed]" \
+  "mode: replace" \
+  "reset: {$(6): 0}" \
+  "reset_cycles: $(7)" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "hints: ['in/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(PROOF_WALL)" \
+  "report_json: report.json" \
+  > $$work/job.yaml && \
+(cd $$work && timeout $(PROOF_TIMEOUT) eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
+case $$status in 0) verdict=equivalent ;; 1) verdict=different ;; 2|124) verdict=undecided ;; \
+  *) tail -20 $$work/eqcheck.log; echo "equivalence check stopped with $$status"; exit 1 ;; esac; \
+python3 -c 'import json, sys; report = json.load(open(sys.argv[3])) if sys.argv[5] != "undecided" else {}; \
+  json.dump({"outcome": sys.argv[5], "seconds": int(sys.argv[4]), "log": sys.argv[2], "why": report.get("why", ""), \
+  "tool": "equivalence check of the synthesized mutant, mode replace"}, open(sys.argv[1], "w"), indent=1)' \
+  $(4)/result.json $$work/eqcheck.log $$work/report.json $$(( $$(date +%s) - start )) $$verdict
+endef
