@@ -35,3 +35,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 034,2026-12-23,ofp_top ofp_flow,bench,,,,,,,,queues fault and scan-override tests (f44eb66); bench-long 1000000 events 0 refused 100.00; stalled stream 12851 refused fails; mutants partition 27/30 17/20 top 26/30 18/20 seed 2 26/30 19/20
 036,2026-12-23,ofp_flow,sign-off,1.640,0.000,0.127,,0,28501,406616,recorded full sign-off at f44eb66 on the layout of run 028: SIGNOFF PASS with 29 checks; mutants 90% (27 of 30) and 85% control; coverage 99.6% lines 97.3% branches; drop 0.033%; 38.6 mW; die 1920815 um2
 037,2026-12-23,ofp_top,sign-off,1.516,0.000,0.094,0,0,107224,741589,recorded full sign-off at 2c63835 on the layout of run 033: SIGNOFF PASS with 30 checks; levels on run 036; mutants 86.7% and 90% control; coverage 99.4% and 98.3%; drop 0.93% VSS against 1.0%; 196.0 mW; die 12599397 um2
+035,2026-12-23,ofp_top ofp_flow,mutant proofs,,,,,,,,17 survivors of three draws at f44eb66: 5 equivalent under stated conditions; 10 change an output; 2 undecided (partition 8 and top 109); make mutant-proofs 15 passed 2 failed
+038,2026-12-23,ofp_top ofp_flow,make signoff,1.516,0.000,0.094,0,0,107224,741589,make signoff from a clean clone of f36f2ff in 45 minutes: SIGNOFF PASS ofp_flow (30 checks) and ofp_top (31 checks with lock and record); scan four-state flat timing power-down floorplan checks and hand-off views pass; top utilization 51.3% missed (pending); same DEFs as runs 036 and 037
