@@ -83,3 +83,42 @@ release 1.0.1 with the slice unit's ECO on its routed database.
 
 Not part of this run: ``make bench-long`` (run 034, released sources), the
 mutant proofs (run 040), ``--release`` and ``--record``.
+
+Excerpt of the ECO top's sign-off log (``build/signoff/ofp_top_eco.log``), one line per check:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  antenna      1 of 1 items passed, 140 s
+   PASS  grid         9 of 9 items passed, 292 s
+   PASS  parasitics   3 of 3 items passed, 322 s
+   PASS  electrical   28 of 28 items passed, 328 s
+   PASS  corners      15 of 15 items passed, 344 s
+   PASS  slack        63 of 63 items passed, 344 s
+   PASS  crossings    11 of 11 items passed, 392 s
+   PASS  frozen       6 of 6 items passed, 508 s
+   PASS  bench        16 of 16 items passed, 710 s
+   PASS  equiv        6 of 6 items passed, 719 s
+   PASS  exceptions   3 of 3 items passed, 722 s
+   PASS  constrained  26 of 26 items passed, 723 s
+   PASS  clocks       24 of 24 items passed, 724 s
+   PASS  sdc          30 of 30 items passed, 726 s
+   PASS  coverage     3 of 3 items passed, 736 s
+   PASS  rtl          6 of 6 items passed, 748 s
+   PASS  macros       11 of 11 items passed, 767 s
+   PASS  routing      6 of 6 items passed, 946 s
+   PASS  power        4 of 4 items passed, 1332 s
+   PASS  ir           3 of 3 items passed, 1482 s
+   PASS  gatesim      24 of 24 items passed, 1580 s
+   PASS  lvs          11 of 11 items passed, 1664 s
+   PASS  mutants      2 of 2 items passed, 1887 s
+   PASS  drc          3 of 3 items passed, 2920 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
