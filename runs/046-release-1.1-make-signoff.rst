@@ -81,6 +81,9 @@ and the ECO repeats exactly.
 Release 1.1 is commit ``5228a9f``: the partition of release 1.0, the top of
 release 1.0.1 with the slice unit's ECO on its routed database.
 
+CI ran apart on commit ``290eef0`` (this record added to ``5228a9f``) in a
+fresh clone with an empty home: 14 passed, 0 failed, in about 29 minutes.
+
 Not part of this run: ``make bench-long`` (run 034, released sources), the
 mutant proofs (run 040), ``--release`` and ``--record``.
 
