@@ -365,6 +365,15 @@ again from the ring side. ``ev_ready`` stays low until both are done. A
 tensor being streamed is cut off without ``tn_tlast``, and ``tn_tvalid`` is
 low throughout reset. The ring registers keep their values.
 
+Reset release. Each synchronizer has two registers: the ``clk`` domain leaves
+reset at the second rising edge of ``clk`` after ``rst_n`` rises, or at the
+third where ``rst_n`` rises within a register's setup and hold window. So
+``ev_ready`` rises with the 1,027th rising edge of ``clk`` after ``rst_n``
+rises at the earliest: two edges in the synchronizer, 1,024 of clearing and
+one for the register of ``ev_ready``. It rises with that edge when the copy of
+the configuration is done by then, as it is after ``rst_n`` alone with the
+``ring_clk`` domain out of reset.
+
 ``ring_rst_n`` alone resets the ``ring_clk`` domain: the ring node and every
 register to its default. The defaults are then copied to the ``clk`` side, so
 the datapath runs on with the default configuration once the copy is done. No

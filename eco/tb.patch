@@ -24,7 +24,7 @@
    endfunction
  
    // Power handshake state
-@@ -1434,21 +1426,33 @@
+@@ -1475,21 +1467,33 @@
    // microsecond would take 36 minutes of event time, so the bench moves its event clock ahead instead.
    //
    // After a gap the jump itself closes the reference slice, whose tensor then holds the stream for about
@@ -62,7 +62,7 @@
      longint      jump;
      int unsigned len;
      bit          skip;
-@@ -1459,10 +1463,11 @@
+@@ -1500,10 +1504,11 @@
      int unsigned index_before;
      int          key;
      int          closed_key;
@@ -75,7 +75,7 @@
      jump = JUMP_SLICES[case_index];
      len = JUMP_SLICE_LEN[case_index];
      skip = jump * len > JUMP_LONGEST_WAIT;
-@@ -1515,14 +1520,23 @@
+@@ -1556,14 +1561,23 @@
      wait_stream_idle();
      repeat (100) @(posedge clk);
  
@@ -100,7 +100,7 @@
      push_event(cell_word(t + len, x, 45 * ((partition + 2) % 4) + 30));
      drain_events();
      if (slice_index != index_before + 32'(jump) + 1)
-@@ -1534,24 +1548,13 @@
+@@ -1575,24 +1589,13 @@
        fail($sformatf("no tensor for the slice of the event after a jump of %0d slices", jump));
        return;
      end
@@ -131,7 +131,7 @@
      wait_tensors();
    endtask
  
-@@ -1559,22 +1562,56 @@
+@@ -1600,22 +1603,56 @@
      int worst;
      int place;
      int unsigned len;
@@ -189,7 +189,7 @@
      if (worst > 36)
        fail($sformatf("latency %0d cycles after a jump exceeds 36", worst));
      $display("FIGURE latency_jump_cycles %0d", worst);
-@@ -3800,7 +3837,11 @@
+@@ -3842,7 +3879,11 @@
    task automatic run_test(string name);
      case (name)
        "workload":     run_workload();
@@ -202,7 +202,7 @@
        "latency_jump": run_latency_jump();
        "hotpix":       run_hotpix();
        "boundary":     run_boundary();
-@@ -3863,7 +3904,7 @@
+@@ -3905,7 +3946,7 @@
      if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
        longint events;
        real clock_ns;

@@ -641,6 +641,47 @@ module ofp_tb;
     end
   end
 
+  // Reset release (interface specification, Resets): the clk domain leaves reset through a synchronizer of
+  // two registers, so ev_ready rises no sooner than READY_AFTER_RST rising edges of clk after rst_n rises.
+  // ready_edges holds the count of the last reset, or -1 until ev_ready has risen after it.
+  localparam int READY_AFTER_RST = 1027;
+  longint rst_rise_cycle;
+  int     ready_edges;
+
+  always @(posedge rst_n)
+    rst_rise_cycle = cycle;
+
+  initial begin
+    rst_rise_cycle = 0;
+    ready_edges = -1;
+    forever begin
+      @(negedge clk);
+      if (rst_n !== 1'b1) begin
+        ready_edges = -1;
+      end else if (ready_edges < 0 && ev_ready === 1'b1) begin
+        ready_edges = int'(cycle - rst_rise_cycle);
+        if (ready_edges < READY_AFTER_RST)
+          fail($sformatf("ev_ready rose %0d rising edges of clk after rst_n, sooner than %0d", ready_edges,
+                         READY_AFTER_RST));
+      end
+    end
+  end
+
+  // After rst_n alone, with the ring side's copy done before the clearing ends, ev_ready rises at the
+  // earliest edge
+  task automatic check_ready_after_rst(string what);
+    longint deadline;
+    deadline = cycle + 5000;
+    while (ready_edges < 0 && cycle < deadline)
+      @(posedge clk);
+    if (ready_edges < 0)
+      fail($sformatf("ev_ready not high 5,000 cycles %s", what));
+    else if (ready_edges != READY_AFTER_RST)
+      fail($sformatf("ev_ready rose %0d rising edges of clk %s, not %0d", ready_edges, what, READY_AFTER_RST));
+    else
+      note($sformatf("ev_ready rose %0d rising edges of clk %s", ready_edges, what));
+  endtask
+
   // Back-pressure modes: 0 ready, 1 random, 2 held low
   initial begin
     tn_tready = 1'b1;
@@ -2372,6 +2413,7 @@ module ofp_tb;
     push_event(event_word(rt_us(), 403, 203));
     drain_events();
     pulse_rst();
+    check_ready_after_rst("after a minimum-length rst_n alone");
     wait_ring_ready();
     expect_shadow("after rst_n");
     wait_run(rst_release_cycle);
