@@ -18,8 +18,9 @@ MUTANT_NAMES  := $(basename $(notdir $(MUTANT_JOBS)))
 
 # Make the mutated copy and prove it, by the job's engine
 $(MUTANT_OUT)/%/result.json: $(MUTANT_JOB_DIR)/%.toml $(MUTANT_SCRIPT) tools/tools.mk \
-                             $(wildcard rtl/*.sv tests/mutants/units/*.sv)
+                             $(wildcard rtl/*.sv tests/mutants/units/*.sv tests/mutants/units/*.py)
 	@echo "Mutant proof: $*"
+	@python3 tests/mutants/units/make_flow_stubs.py --check
 	@python3 $(MUTANT_SCRIPT) mutate $< $(@D)
 	@field() { python3 $(MUTANT_SCRIPT) field $< $(@D) --key $$1; }; \
 	if [ "$$(field engine)" = equivalence ]; then \
