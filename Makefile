@@ -205,7 +205,7 @@ signoff: layouts ofp_top_eco
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	done
 	$(MAKE) -j 3 netlist-checks ofp_top-powerdown ofp_top-powerdown-cases ofp_flow-check ofp_top-check handoff \
-	  bench-faults bench-partition-pins
+	  bench-faults bench-partition-pins bench-quiet-drain
 	$(MAKE) ofp_top_eco-checks
 	$(MAKE) ofp_top_eco-utilization eco-latency-jump
 	$(MAKE) bench-latency-jump || { grep -q '^ofp_top_latency_jump ' signoff/pending \

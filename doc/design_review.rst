@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second review of
 the plan added cases 14 to 18, and a review of the engineering change to the
-slice unit added cases 19 to 23. The table keeps each fault, its severity,
-the fix and the test or run that covers it. Test names are the bench's runs
+slice unit added cases 19 to 23. Case 24 came from a reading of the released
+sources against the specification after release 1.1. The table keeps each
+fault, its severity, the fix and the test or run that covers it. Test names are the bench's runs
 (``+test=NAME``), the flow's records in ``runs/`` and the change's make
 targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
 
@@ -209,6 +210,20 @@ targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
      - The guide gives the latencies that the jump run measures on the
        release and the bound of release 1.1.
      - ``bench-latency-jump`` (run 041) and ``eco-latency-jump``
+   * - 24
+     - The interface specification left open which values an event takes
+       when it is accepted before ``PART_LOAD`` stops routing but routed
+       after the load, from the input stages or waiting for its bank: it
+       takes the new ones.
+     - Low
+     - The interface specification (Registers) states that such an event
+       may use the old or the new values and that ``ev_ready`` is low for
+       at least the 80 cycles of the load, and advises a load with no event
+       offered or held for one outcome.
+     - ``park``: a load under a full router buffer of boundary copies with
+       the values in use, every tensor checked and the stop seen at
+       ``ev_ready``; ``bench-quiet-drain`` (run 048). A load that changes a
+       value under traffic has no test, since its outcome is free.
 
 Notes
 -----

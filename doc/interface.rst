@@ -564,7 +564,14 @@ cycles of the reply. A change of ``STAMP_SHIFT``, ``WINDOW``,
 the partitions only by ``PART_LOAD`` or the next wake. ``PART_LOAD`` stops
 routing until every event in the partitions has returned its result, then
 loads all four and resumes, so every event accepted after the load uses the
-new values. ``PART_LOAD`` and the partitions' ``BIST_START`` act only while
+new values. ``ev_ready`` is low from the stop until routing resumes, at least
+the 80 cycles of the load. The stop comes when the command reaches the
+``clk`` side. An event accepted before the stop but not yet routed, in the
+input stages or waiting for its bank, is routed after the load and uses the
+new values, so an event accepted shortly before the stop, or held, may use
+the old or the new values. For one outcome, make the load with no event
+offered or held, as the testbench does for each load that changes a value.
+``PART_LOAD`` and the partitions' ``BIST_START`` act only while
 ``STATUS.RUN`` is 1. Sent at any other time (parked, waking or during an
 earlier load or test), they are dropped without a status of their own, so
 wait for ``STATUS.RUN`` before sending them. The outcome for events accepted while a register write or a

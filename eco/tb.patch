@@ -189,7 +189,7 @@
      if (worst > 36)
        fail($sformatf("latency %0d cycles after a jump exceeds 36", worst));
      $display("FIGURE latency_jump_cycles %0d", worst);
-@@ -3842,7 +3879,11 @@
+@@ -3932,7 +3969,11 @@
    task automatic run_test(string name);
      case (name)
        "workload":     run_workload();
@@ -202,7 +202,7 @@
        "latency_jump": run_latency_jump();
        "hotpix":       run_hotpix();
        "boundary":     run_boundary();
-@@ -3905,7 +3946,7 @@
+@@ -3995,7 +4036,7 @@
      if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
        longint events;
        real clock_ns;

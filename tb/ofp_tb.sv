@@ -2118,6 +2118,9 @@ module ofp_tb;
   // is then given two neighbours and finds no third, so it has no flow.
   localparam int FLOOD_PROBES = 12;
 
+  // The partition load's frame alone holds routing for its 80 bits
+  localparam int LOAD_STOP_CYCLES = 80;
+
   function automatic int flood_column(int index);
     return (3 * (index / 2)) % 318 + 1;
   endfunction
@@ -2187,6 +2190,92 @@ module ofp_tb;
     configure(100, 10, 0, 1000, 50, 3, 1024);
   endtask
 
+  // A partition load while partition 1's router buffer is full of boundary copies. The interface
+  // specification (Registers) has PART_LOAD stop routing until every event in the partitions has returned
+  // its result, then load and resume. The load carries the values already in use, so every event keeps
+  // one outcome whichever side of the load the design routes it, and the model takes them all as they
+  // come. The flood goes on through the load, so the router still holds copies when routing stops; the
+  // probes below the last copies then read the stamps that those copies left.
+  task automatic load_with_router_full();
+    logic [31:0] b;
+    logic [31:0] t;
+    longint      refused_before;
+    longint      accepted_before;
+    longint      low_run;
+    longint      longest_low;
+    bit          flooding;
+    int          flooded;
+    int          last_copy;
+    int          column;
+    source_stop();
+    configure(300, 10, 0, 30000, 50, 3, 1);
+
+    b = next_boundary();
+    wait_rt(b);
+    push_event(cell_word(b, 300, 170));
+    drain_events();
+    wait_stream_idle();
+    accepted_before = accepted_words;
+    flooded = 0;
+    flooding = 1;
+    longest_low = 0;
+    note("partition load requested while partition 1's router buffer is full of boundary copies");
+    fork
+      begin
+        while (!time_reached(b + slice_len)) begin
+          if (ev_queue.size() == 0) begin
+            push_event(cell_word(rt_us(), flood_column(flooded), (flooded % 2 == 0) ? 44 : 90));
+            flooded++;
+          end
+          @(posedge clk);
+        end
+        push_event(cell_word(b + slice_len, 200, 160));
+        flooding = 0;
+      end
+      begin
+        while (accepted_words - accepted_before < 20)
+          @(posedge clk);
+        refused_before = refused_offers;
+        while (refused_offers == refused_before)
+          @(posedge clk);
+        reg_write(REG_PART_LOAD, 32'd1);
+        wait_cross();
+        model_load(config_from_shadow());
+      end
+      begin
+        // The longest time that ev_ready stays low in the flood, which the load's stop makes
+        low_run = 0;
+        while (flooding) begin
+          @(negedge clk);
+          low_run = (ev_ready === 1'b1) ? 0 : low_run + 1;
+          if (low_run > longest_low)
+            longest_low = low_run;
+        end
+      end
+    join
+    drain_events();
+    note($sformatf("%0d events in the flood, ev_ready low for at most %0d cycles in a row", flooded,
+                   longest_low));
+    if (longest_low < LOAD_STOP_CYCLES)
+      fail($sformatf("ev_ready never low for %0d cycles in the flood: the partition load did not stop routing",
+                     LOAD_STOP_CYCLES));
+
+    // Probe below the last copies
+    t = rt_us() + 1;
+    wait_rt(t);
+    last_copy = (flooded - 1) & ~1;
+    for (int k = 0; k < FLOOD_PROBES; k++) begin
+      column = flood_column(last_copy - 2 * k);
+      push_event(cell_word(t - 1, column - 1, 45));
+      push_event(cell_word(t - 1, column, 46));
+    end
+    for (int k = 0; k < FLOOD_PROBES; k++)
+      push_event(cell_word(t, flood_column(last_copy - 2 * k), 45));
+    drain_events();
+    flush();
+    configure(100, 10, 0, 1000, 50, 3, 1024);
+  endtask
+
   task automatic run_park();
     regulator_rise_ps = 5_000_000;
     regulator_fall_ps = 8_000_000;
@@ -2201,6 +2290,7 @@ module ofp_tb;
       park_at_boundary(k);
     end
     park_with_router_full();
+    load_with_router_full();
     scan_while_parked();
     park_by_timeout();
     reset_in_handshake();

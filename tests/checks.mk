@@ -216,4 +216,30 @@ $(foreach run,$(BENCH_PINS_RUNS),$(eval $(call pins_rule,$(run))))
 
 bench-partition-pins: $(BENCH_PINS_RUNS:%=bench-partition-pins-%)
 
-.PHONY: bench-latency-jump bench-faults bench-partition-pins
+# Router drain in the quiet time, in the simulator: the bench around the top-level bench reads the
+# sequencer's state and the partitions' and router's idle flags, and measures how far into a run of empty
+# partitions the router stays busy, in the park run with its partition load under a full router buffer.
+# It fails at 128 cycles, where the quiet time would end with words in the router were its flag left
+# out, on a run that did not pass or printed no figure, and with no quiet time seen. BENCH_QUIET_ARGS
+# adds plusargs, such as +quiet_limit=16 to see the check fail.
+BENCH_QUIET_DIR  ?= $(BUILD)/bench-quiet-drain
+BENCH_QUIET_ARGS ?=
+BENCH_QUIET_LOG  := $(BENCH_QUIET_DIR)/sim.log
+
+$(BENCH_QUIET_DIR)/files.f: tb/files.f
+	@mkdir -p $(@D)
+	{ cat tb/files.f; echo tb/ofp_quiet_tb.sv; } > $@
+
+bench-quiet-drain: $(BENCH_QUIET_DIR)/files.f $(BENCH_SOURCES) tb/ofp_quiet_tb.sv
+	@echo "Router drain in the quiet time: log in $(BENCH_QUIET_LOG)"
+	$(call check_simulation,$(BENCH_QUIET_DIR)/files.f,ofp_quiet_tb,$(BENCH_QUIET_DIR),$(BENCH_QUIET_LOG),+test=park \
+	  +period_ns=10 $(BENCH_QUIET_ARGS))
+	@worst=$$(sed -n 's/^FIGURE quiet_router_busy_cycles \([0-9][0-9]*\)$$/\1/p' $(BENCH_QUIET_LOG) | tail -n 1); \
+	if [ -z "$$worst" ]; then echo "bench-quiet-drain: FAIL, no figure in $(BENCH_QUIET_LOG)"; exit 1; fi; \
+	grep -E '^ofp_quiet_tb: ' $(BENCH_QUIET_LOG); \
+	echo "bench-quiet-drain: router busy at most $$worst cycles into a run of empty partitions, below 128 wanted"; \
+	if grep -q '^BENCH FAIL' $(BENCH_QUIET_LOG) || ! grep -qx 'BENCH PASS' $(BENCH_QUIET_LOG); then \
+	  echo "bench-quiet-drain: FAIL"; exit 1; fi; \
+	echo "bench-quiet-drain: PASS"
+
+.PHONY: bench-latency-jump bench-faults bench-partition-pins bench-quiet-drain

@@ -67,6 +67,12 @@ check eco_unit_released bash -c '! make eco-unit ECO_UNIT_SLICE=rtl/ofp_slice.sv
   && grep -q "eco unit FAIL" build/ci/eco_unit_released/sim.log'
 check eco_latency_jump make eco-latency-jump
 
+# The router's drain in the quiet time of a partition load stays below the 128 cycles, and the check
+# fails on a lower bound than the figure it measures
+check quiet_drain make bench-quiet-drain
+check quiet_drain_bound bash -c '! make bench-quiet-drain BENCH_QUIET_ARGS=+quiet_limit=16 \
+  BENCH_QUIET_DIR=build/ci/quiet_drain_bound && grep -q "^BENCH FAIL quiet" build/ci/quiet_drain_bound/sim.log'
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
