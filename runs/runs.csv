@@ -46,3 +46,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 045,2026-12-23,ofp_top ofp_flow ofp_top_eco,make signoff steps,0.374,0.000,0.095,0,0,110603,761261,clean clone of 36e0c42: SIGNOFF PASS ofp_flow (30) and ofp_top (31); ofp_top_eco 31 passed incl. frozen and 9 goals but FAIL on record (no committed ECO figures in that commit); released checks and ECO checks by hand in the same clone; released DEFs equal to a rebuild of 8348987; jump latency 32 (ECO) and 952 (released pending)
 046,2026-12-24,ofp_top ofp_flow ofp_top_eco,make signoff,0.374,0.000,0.095,0,0,110603,761261,uninterrupted make signoff from a clean clone of 5228a9f in 197 minutes: SIGNOFF PASS ofp_flow (30) ofp_top (31) ofp_top_eco (32 incl. frozen 9 goals and record); released and ECO checks pass; DEFs equal to runs 043-045; top utilization 51.3% and released jump latency 952 pending; release 1.1
 047,2026-12-24,ofp_top ofp_flow ofp_top_eco,make signoff,0.374,0.000,0.095,0,0,110603,761261,bench checks the reset release (ev_ready no sooner than the 1027th clk edge after rst_n) at 6f11d9f: top mutant 25 caught; make signoff in the project build on unchanged layouts: SIGNOFF PASS ofp_flow (30) ofp_top (31) ofp_top_eco (32) with figures identical to run 046; top first draw 26 of 30 by the design bench alone (86.7%); partition mutants 8 and 27 proved equivalent under 80-bit frames; proofs 17 passed 2 undecided; CI 14 passed on a1a3669
+048,2026-12-24,ofp_top ofp_flow ofp_top_eco,make signoff,0.374,0.000,0.095,0,0,110603,761261,bench park run adds a partition load under a full router buffer of boundary copies; make bench-quiet-drain: router busy 16 cycles into the 128-cycle quiet time; spec states the values of an event in flight across a load; top mutant 109 decided (c) at its unit, and in the bench it makes ev_ready rise 16 cycles sooner after the load with every tensor unchanged; seed-2 mutant 14 proved (b) under AXI4-Stream by k-induction with invariants; proofs 19 passed 2 undecided; make signoff at 3042dd0 in the project build: SIGNOFF PASS ofp_flow (30) ofp_top (31) ofp_top_eco (32) with figures identical to run 047
