@@ -136,3 +136,11 @@ the fault and partition-pin benches, the floorplan checks (partition 51.5%,
 top 51.3% a miss pending as ``ofp_top_utilization``), the patched jump
 latency 32 cycles and the released design's 952, pending as
 ``ofp_top_latency_jump``; and the new ``bench-quiet-drain``, 16 cycles.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``b0ae59f`` with an empty home: 16
+passed, 0 failed, the checks taking 1660 s in all; the two new checks are
+``quiet_drain`` (the drain measured, 16 cycles) and ``quiet_drain_bound``
+(the same check failing with a bound of 16).
