@@ -88,6 +88,11 @@ min = 100.0
 figure = "bench_latency_cycles"
 max = 36
 
+# The same bound for the first event after a jump of slices, worst case in cycles
+[[goal]]
+figure = "bench_latency_jump_cycles"
+max = 36
+
 # Outline at RTL freeze: the bounding box of the L, 5019.84 x 2509.92 um,
 # which four partitions at 52% utilization, two channels and the margins give
 [[goal]]
