@@ -182,41 +182,34 @@ include flow/ofp_top/top.mk
 include flow/handoff/handoff.mk
 include tests/checks.mk
 include tests/powerdown/powerdown.mk
-include eco/eco.mk
-include flow/ofp_top_eco/eco.mk
 
 all: ofp_flow
 
 # Hand-off views and layouts of both levels
 layouts: ofp_flow-gds ofp_flow-views ofp_top ofp_top-gds
 
-# Sign-off of both levels from the layouts and of the ECO's top, the partition first since each
-# top's run reads its verdict; then the project's own checks on the released final netlists,
-# parasitics and layouts, the hand-off views and the simulator's runs outside sign-off's bench,
-# three at a time; then the same checks and views on the ECO's layout, its utilization and the jump
-# latency of the patched sources, which must pass. The released design's jump latency above the
-# bound passes only while it stands in signoff/pending. Each level's verdict line is kept, and the
-# target fails unless every one reads SIGNOFF PASS.
-SIGNOFF_LEVELS := ofp_flow ofp_top ofp_top_eco
+# Sign-off of both levels from the layouts, the partition first since the top's run reads its
+# verdict; then the project's own checks on the final netlists, parasitics and layouts, the hand-off
+# views, the simulator's runs outside sign-off's bench and the slice unit's bench, three at a time;
+# then the top's utilization as it comes. Each level's verdict line is kept, and the target fails
+# unless every one reads SIGNOFF PASS.
+SIGNOFF_LEVELS := ofp_flow ofp_top
 
-signoff: layouts ofp_top_eco
+signoff: layouts
 	@mkdir -p $(BUILD)/signoff
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	done
 	$(MAKE) -j 3 netlist-checks ofp_top-powerdown ofp_top-powerdown-cases ofp_flow-check ofp_top-check handoff \
-	  bench-faults bench-partition-pins bench-quiet-drain
-	$(MAKE) ofp_top_eco-checks
-	$(MAKE) ofp_top_eco-utilization eco-latency-jump
-	$(MAKE) bench-latency-jump || { grep -q '^ofp_top_latency_jump ' signoff/pending \
-	  && echo "bench-latency-jump: MISS on the released top, pending as ofp_top_latency_jump"; }
+	  bench-faults bench-partition-pins bench-quiet-drain bench-latency-jump bench-slice bench-slice-old
+	$(MAKE) ofp_top-utilization
 	@for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 $(BUILD)/signoff/$$level.log); echo "$$level: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; [ -z "$$failed" ]
 
 clean:
-	rm -rf $(BUILD)/ofp_flow $(BUILD)/ofp_top $(BUILD)/ofp_top_eco $(BUILD)/eco_view
+	rm -rf $(BUILD)/ofp_flow $(BUILD)/ofp_top
 .PHONY: all layouts signoff clean
 
 FORCE:

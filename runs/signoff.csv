@@ -28,19 +28,3 @@ ofp_top,setup_slack_ns,1.51636
 ofp_top,synth_cells,33872
 ofp_top,timed_endpoints,46603
 ofp_top,wire_length_um,2.48254e+06
-ofp_top_eco,bench_latency_cycles,29
-ofp_top_eco,bench_latency_jump_cycles,32
-ofp_top_eco,bench_mevents_per_s,100
-ofp_top_eco,cell_area_um2,761261
-ofp_top_eco,core_area_um2,2.00666e+06
-ofp_top_eco,die_area_um2,1.25994e+07
-ofp_top_eco,excepted_endpoints,1828
-ofp_top_eco,exceptions,11
-ofp_top_eco,hold_slack_ns,0.095076
-ofp_top_eco,max_delays_ns,10
-ofp_top_eco,period_ns,10
-ofp_top_eco,power_mw,196.157
-ofp_top_eco,setup_slack_ns,0.374036
-ofp_top_eco,synth_cells,35476
-ofp_top_eco,timed_endpoints,46395
-ofp_top_eco,wire_length_um,2.78774e+06

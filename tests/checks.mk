@@ -243,3 +243,36 @@ bench-quiet-drain: $(BENCH_QUIET_DIR)/files.f $(BENCH_SOURCES) tb/ofp_quiet_tb.s
 	echo "bench-quiet-drain: PASS"
 
 .PHONY: bench-latency-jump bench-faults bench-partition-pins bench-quiet-drain
+
+# Unit bench of the slice unit: slices and banks, jumps of the slice index, a length written while
+# events wait, and random runs, each slice's record checked as it streams. BENCH_SLICE_SOURCE picks
+# another unit, BENCH_SLICE_ARGS=+only=NAME one group of cases. bench-slice-old runs it on release
+# 1.0.1's unit, rebuilt from tests/cases/ofp_slice_1.0.1.patch, and passes only when the bench fails
+# there with a reported fault.
+BENCH_SLICE_SOURCE ?= rtl/ofp_slice.sv
+BENCH_SLICE_ARGS   ?=
+BENCH_SLICE_DIR    ?= $(BUILD)/bench-slice
+
+bench-slice: $(BENCH_SLICE_SOURCE) tests/slice/ofp_slice_tb.sv
+	@mkdir -p $(BENCH_SLICE_DIR)
+	@echo "Slice unit: $(BENCH_SLICE_SOURCE), log in $(BENCH_SLICE_DIR)/sim.log"
+	printf '%s\n' $(abspath $(BENCH_SLICE_SOURCE)) $(abspath tests/slice/ofp_slice_tb.sv) > $(BENCH_SLICE_DIR)/files.f
+	$(call check_simulation,$(BENCH_SLICE_DIR)/files.f,ofp_slice_tb,tests/slice,$(BENCH_SLICE_DIR)/sim.log,$(BENCH_SLICE_ARGS))
+	@if [ "$$(tail -n 1 $(BENCH_SLICE_DIR)/sim.log)" = 'slice unit: PASS' ] && ! grep -q 'slice unit FAIL' $(BENCH_SLICE_DIR)/sim.log; then \
+	  echo "bench-slice: PASS"; else echo "bench-slice: FAIL"; exit 1; fi
+
+BENCH_SLICE_OLD := $(BUILD)/bench-slice-old
+
+bench-slice-old: rtl/ofp_slice.sv tests/cases/ofp_slice_1.0.1.patch tests/slice/ofp_slice_tb.sv
+	@rm -rf $(BENCH_SLICE_OLD) && mkdir -p $(BENCH_SLICE_OLD)
+	cp rtl/ofp_slice.sv $(BENCH_SLICE_OLD)/ofp_slice.sv
+	cd $$(realpath $(BENCH_SLICE_OLD)) && patch --batch --fuzz=0 --no-backup-if-mismatch ofp_slice.sv \
+	  < $(CURDIR)/tests/cases/ofp_slice_1.0.1.patch
+	@if $(MAKE) --no-print-directory bench-slice BENCH_SLICE_SOURCE=$(BENCH_SLICE_OLD)/ofp_slice.sv \
+	    BENCH_SLICE_DIR=$(BENCH_SLICE_OLD)/run > $(BENCH_SLICE_OLD)/make.log 2>&1; then \
+	  echo "bench-slice-old: FAIL, the bench passed release 1.0.1's slice unit"; exit 1; fi
+	@grep -m 3 'slice unit FAIL' $(BENCH_SLICE_OLD)/run/sim.log \
+	  || { echo "bench-slice-old: FAIL, the bench stopped without reporting a fault"; tail -5 $(BENCH_SLICE_OLD)/make.log; exit 1; }
+	@echo "bench-slice-old: PASS, the bench fails on release 1.0.1's slice unit"
+
+.PHONY: bench-slice bench-slice-old

@@ -1,27 +1,28 @@
 #!/usr/bin/env bash
-# Continuous integration checks
+# Continuous integration checks, in four lanes side by side: the top's bench with coverage and
+# mutants, the partition's bench, the partition's mutants, and a lane of short checks in order
+# (the model's self-test, the partition's layout steps, the top's synthesis, and the simulator's runs
+# outside sign-off's bench). Each check logs to its own file and leaves its status beside it; the run
+# fails when any check fails or leaves no status.
 
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.status
 
-# Run one named check, logging to its own file
+# Run one named check, logging to its own file and writing its status
 check() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$log_dir/$name.status"
     echo "=== $name: PASS ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$log_dir/$name.status"
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
     tail -30 "$log_dir/$name.log"
   fi
@@ -41,40 +42,58 @@ model_selftest() {
   build/ci/model/Vofp_model_test
 }
 
-check model_selftest model_selftest
+names=()
 
 # Sign-off of the sources: lock, design and bench, then coverage and mutants
-check flow_bench signoff_check build/ci/signoff/flow_bench signoff/ofp_flow.toml --only lock,design,bench
-check top_bench signoff_check build/ci/signoff/top_bench signoff/ofp_top.toml --only lock,design,bench,coverage,mutants
-check flow_mutants signoff_check build/ci/signoff/flow_mutants signoff/ofp_flow.toml --only mutants
+names+=(top_bench flow_bench flow_mutants)
+check top_bench signoff_check build/ci/signoff/top_bench signoff/ofp_top.toml \
+  --only lock,design,bench,coverage,mutants &
+check flow_bench signoff_check build/ci/signoff/flow_bench signoff/ofp_flow.toml --only lock,design,bench &
+check flow_mutants signoff_check build/ci/signoff/flow_mutants signoff/ofp_flow.toml --only mutants &
 
-# Partition flow through global placement, its floorplan check and equivalence
-check flow_place make ofp_flow-place
-check flow_floorplan make ofp_flow-check
-check flow_equivalence make ofp_flow-equivalence
+# Short checks, in order since the layout steps build on each other
+short_lane() {
+  check model_selftest model_selftest
 
-# Constraints and taps before routing, on each level
-check flow_early signoff_check build/ci/signoff/flow_early signoff/ofp_flow.toml --early build/ofp_flow/place.def
-check flow_views make ofp_flow-views
-check top_synth make ofp_top-synth
-check top_early signoff_check build/ci/signoff/top_early signoff/ofp_top.toml --early build/ofp_top/synth.v
+  # Partition flow through global placement, its floorplan check and equivalence
+  check flow_place make ofp_flow-place
+  check flow_floorplan make ofp_flow-check
+  check flow_equivalence make ofp_flow-equivalence
 
-# The slice unit's engineering change: the patch applies to the released sources, its unit bench
-# passes on the patched unit and fails on the released one, and the patched bench's jump latency
-# stays within the bound
-check eco_unit make eco-unit
-check eco_unit_released bash -c '! make eco-unit ECO_UNIT_SLICE=rtl/ofp_slice.sv ECO_UNIT_DIR=build/ci/eco_unit_released \
-  && grep -q "eco unit FAIL" build/ci/eco_unit_released/sim.log'
-check eco_latency_jump make eco-latency-jump
+  # Constraints and taps before routing, on each level
+  check flow_early signoff_check build/ci/signoff/flow_early signoff/ofp_flow.toml --early build/ofp_flow/place.def
+  check flow_views make ofp_flow-views
+  check top_synth make ofp_top-synth
+  check top_early signoff_check build/ci/signoff/top_early signoff/ofp_top.toml --early build/ofp_top/synth.v
 
-# The router's drain in the quiet time of a partition load stays below the 128 cycles, and the check
-# fails on a lower bound than the figure it measures
-check quiet_drain make bench-quiet-drain
-check quiet_drain_bound bash -c '! make bench-quiet-drain BENCH_QUIET_ARGS=+quiet_limit=16 \
-  BENCH_QUIET_DIR=build/ci/quiet_drain_bound && grep -q "^BENCH FAIL quiet" build/ci/quiet_drain_bound/sim.log'
+  # The slice unit's bench passes on the unit and fails on release 1.0.1's, and the latency of the
+  # first event after a jump of slices stays within the interface specification's 36 cycles
+  check slice_unit make bench-slice
+  check slice_unit_old make bench-slice-old
+  check latency_jump make bench-latency-jump
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+  # The router's drain in the quiet time of a partition load stays below the 128 cycles, and the check
+  # fails on a lower bound than the figure it measures
+  check quiet_drain make bench-quiet-drain
+  check quiet_drain_bound bash -c '! make bench-quiet-drain BENCH_QUIET_ARGS=+quiet_limit=16 \
+    BENCH_QUIET_DIR=build/ci/quiet_drain_bound && grep -q "^BENCH FAIL quiet" build/ci/quiet_drain_bound/sim.log'
+}
+names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
+  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound)
+short_lane &
+
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  status=$(cat "$log_dir/$name.status" 2>/dev/null || echo "no status")
+  if [ "$status" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name ($status)"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -110,6 +110,30 @@ ofp_top-check: $(ofp_top_OUT)/place.def
 	  flow/ofp_top/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|MISS|Outline|Cells|Floorplan check)'; \
 	  exit $${PIPESTATUS[0]}
 
+# Placement read by unit, and the worst paths at slow from the placement's wires (a report, written
+# beside the database; UNITS_STAGE picks a later stage's database)
+UNITS_STAGE ?= place
+ofp_top-units: $(ofp_top_OUT)/$(UNITS_STAGE).odb
+	$(ofp_top_LAYOUT_ENV) UNITS_ODB='$<' $(call layout,flow/ofp_top/units.tcl,$(ofp_top_OUT)/units_$(UNITS_STAGE).log)
+	grep '^units:' $(ofp_top_OUT)/units_$(UNITS_STAGE).log > $(ofp_top_OUT)/units_$(UNITS_STAGE).rpt
+	grep -q '^units: done' $(ofp_top_OUT)/units_$(UNITS_STAGE).rpt
+	cat $(ofp_top_OUT)/units_$(UNITS_STAGE).rpt
+.PHONY: ofp_top-units
+
+# Logic cells over the rows, at placement and on the routed top, as they come
+ofp_top-utilization: $(ofp_top_OUT)/place.def $(ofp_top_OUT)/final.def flow/ofp_top/utilization.tcl
+	@rm -f $(ofp_top_OUT)/utilization.log
+	@for def in $(ofp_top_OUT)/place.def $(ofp_top_OUT)/final.def; do \
+	  $(ofp_top_LAYOUT_ENV) UTIL_DEF="$$def" timeout 600 openroad -exit flow/ofp_top/utilization.tcl \
+	    > $(ofp_top_OUT)/utilization_run.log 2>&1; status=$$?; \
+	  cat $(ofp_top_OUT)/utilization_run.log >> $(ofp_top_OUT)/utilization.log; \
+	  line=$$(grep -m 1 -E '^Utilization: .*%$$' $(ofp_top_OUT)/utilization_run.log); \
+	  if [ $$status != 0 ] || [ -z "$$line" ]; then \
+	    echo "ofp_top-utilization: FAIL for $$def"; tail -5 $(ofp_top_OUT)/utilization_run.log; exit 1; fi; \
+	  echo "$$line"; \
+	done
+.PHONY: ofp_top-utilization
+
 ofp_top: ofp_top-place ofp_top-junction ofp_top-picture
 .PHONY: ofp_top ofp_top-floorplan ofp_top-pdn ofp_top-place ofp_top-junction ofp_top-picture ofp_top-check
 

@@ -1,9 +1,9 @@
-# Utilization of a routed top: logic cells over the rows, as the floorplan check counts it, reported
-# as it comes (no target; the ECO adds no logic for the figure)
+# Top utilization of the rows
 
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
+# Count logic cells over the rows, as the floorplan check does, and report the figure as it comes
 read_def $::env(UTIL_DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,7 +1,7 @@
-// Slice unit bench for jumps
+// Slice unit bench: slices, banks and jumps of the slice index, each record checked as it streams
 `timescale 1ns/1ps
 
-module ofp_slice_jump_tb;
+module ofp_slice_tb;
 
   localparam int JUMP_CYCLES = 6;
   localparam int EVENT_LIMIT = 400;
@@ -68,15 +68,15 @@ module ofp_slice_jump_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("eco unit FAIL %s: %s (%0t)", phase, message, $time);
+    $display("slice unit FAIL %s: %s (%0t)", phase, message, $time);
     if (errors >= 20) begin
-      $display("eco unit FAIL: stopped after %0d errors", errors);
+      $display("slice unit FAIL: stopped after %0d errors", errors);
       $finish;
     end
   endfunction
 
   function automatic void note(string message);
-    $display("eco unit %s: %s", phase, message);
+    $display("slice unit %s: %s", phase, message);
   endfunction
 
   // Clock
@@ -750,9 +750,9 @@ module ofp_slice_jump_tb;
     $display("FIGURE jump_decision_cycles %0d", worst_jump_cycles);
     $display("FIGURE other_decision_cycles %0d", worst_other_cycles);
     if (errors == 0 && decisions > 0 && (only != "" || jumps > 0))
-      $display("eco unit: PASS");
+      $display("slice unit: PASS");
     else
-      $display("eco unit: FAIL, %0d errors", errors);
+      $display("slice unit: FAIL, %0d errors", errors);
     $finish;
   end
 
