@@ -4,12 +4,14 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second review of
-the plan added cases 14 to 18, and a review of the engineering change to the
-slice unit added cases 19 to 23. Case 24 came from a reading of the released
-sources against the specification after release 1.1. The table keeps each
-fault, its severity, the fix and the test or run that covers it. Test names are the bench's runs
-(``+test=NAME``), the flow's records in ``runs/`` and the change's make
-targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
+the plan added cases 14 to 18, and a review of the change to the slice unit,
+first delivered as an engineering change in release 1.1, added cases 19 to
+23. Case 24 came from a reading of the sources against the specification
+after release 1.1. The table keeps each fault, its severity, the fix and the
+test or run that covers it. Test names are the bench's runs
+(``+test=NAME``), the flow's records in ``runs/``, and make targets such as
+``bench-slice``, the slice unit's bench, with its groups of cases
+(``+only=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +173,11 @@ targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
      - Each slice that opens takes the bank that the last opened slice did
        not, whatever the step in the index. ``ofp_slice`` alone decides the
        bank, and no other unit derives one from the index.
-     - ``eco-unit``: ``alone`` (jumps of 2 to 9 slices that close a slice
+     - ``bench-slice``: ``alone`` (jumps of 2 to 9 slices that close a slice
        whose tensor streams) and ``timeout``, with the bank of every event
-       and tensor checked in all groups. ``eco-latency-jump``: every jump
-       after a gap, 32 cycles
+       and tensor checked in all groups. ``bench-slice-old``: the bench fails
+       on release 1.0.1's unit. ``bench-latency-jump``: every jump after a
+       gap, 32 cycles
    * - 20
      - With ``SLICE_LEN`` below about 9.3 us, an event alone in the design
        still waits for the tensor of the slice two before its own, which two
@@ -183,7 +186,7 @@ targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
      - The interface specification (Latency) bounds that case on its own:
        the result is written at most 36 cycles after the last beat of the
        tensor that held the bank. The 36-cycle bound holds with the bank free.
-     - ``eco-unit``: ``short``, twelve slices back to back and twelve
+     - ``bench-slice``: ``short``, twelve slices back to back and twelve
        60 cycles apart, each event waiting only while its bank streams. The
        bound after the last beat has no test of its own.
    * - 21
@@ -194,7 +197,7 @@ targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
      - Medium
      - The unit holds ``SLICE_LEN`` from an event's first cycle until the event
        is taken, and the reference slice moves only when it is taken.
-     - ``eco-unit``: ``wait_write``, 3,000 and 5,000 written 0 to 100 cycles
+     - ``bench-slice``: ``wait_write``, 3,000 and 5,000 written 0 to 100 cycles
        into the wait of a next-slice event and of a jump, with the slice
        index checked in every cycle of the wait
    * - 22
@@ -202,14 +205,15 @@ targets (``eco-*``) with the unit bench's groups of cases (``+only=NAME``).
      - Low
      - The interface specification (Latency) gives the split after a jump
        and binds only the sum of 36 cycles.
-     - ``eco-latency-jump``: the sum, 32 cycles for every jump
+     - ``bench-latency-jump``: the sum, 32 cycles for every jump
    * - 23
      - The integration guide gave 42 cycles after a jump of 100 slices, which
        no run had measured.
      - Low
-     - The guide gives the latencies that the jump run measures on the
-       release and the bound of release 1.1.
-     - ``bench-latency-jump`` (run 041) and ``eco-latency-jump``
+     - The guide gives the latencies that the jump run measures on
+       release 1.0.1 and the bound of release 1.1.
+     - ``bench-latency-jump``, on release 1.0.1's slice unit (run 041) and
+       on the current sources
    * - 24
      - The interface specification left open which values an event takes
        when it is accepted before ``PART_LOAD`` stops routing but routed

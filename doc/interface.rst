@@ -182,10 +182,8 @@ pending), else *count*.
 Two accumulator banks hold slices. Each slice that opens takes the bank that
 the slice opened before it did not take, so the banks alternate with every
 opened slice, whatever the step in the index. A count slice that takes up
-the index of a slice closed by the park time-out opens in this way too. In
-release 1.0.1 the bank is the index mod 2 instead, so the first event after a
-jump of an even number of slices, and an event that takes up a timed-out
-slice's index, wait for the tensor of the slice that they close or take up.
+the index of a slice closed by the park time-out opens in this way too.
+Release 1.0.1 took the bank from the index mod 2 instead.
 
 An event that opens a slice waits until the slice's bank holds no other
 slice, so slices are never dropped or merged. While it waits, ``ev_ready``
@@ -194,9 +192,8 @@ be accepted and wait behind it. The waiting event opens its slice, and fixes
 the slice's kind, only when it leaves the wait, not when it is accepted. Its
 slice is decided before the wait and does not change during it, so if
 ``SLICE_LEN`` is written while the event waits, the event goes into the slice
-that either the old or the new length gives. In release 1.0.1 a waiting event
-is judged again in every cycle from the start of the slice that it waits
-for, and such a write can put it into a slice that neither length gives.
+that either the old or the new length gives. In release 1.0.1 such a write
+could put the event into a slice that neither length gives.
 
 A closed slice is streamed once every event of it has returned its result.
 Slices that received no event are not streamed, and the gap shows in the
@@ -772,9 +769,9 @@ its slice's index is divided.
      - 35
 
 Only the sum of 36 cycles binds. After a jump the top takes 5 cycles more
-than its budget, which the two later stages leave free. In release 1.0.1 a
-jump of n slices holds the event for about 2 log2 n cycles in the top instead
-of 6, so the first event after a jump of 2^31 - 1 slices takes 87 cycles.
+than its budget, which the two later stages leave free. Release 1.0.1 took
+up to 87 cycles, since it divided for about 2 log2 n cycles after a jump of n
+slices.
 
 An event whose slice's bank still holds an earlier slice waits until that
 slice's tensor has left, and the bound above does not apply to it. Its result

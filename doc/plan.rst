@@ -755,23 +755,28 @@ um2, run 024). With the router's buffers they fill 51.3% at placement
 (723,944 um2, commit ``b796494``), and the target stays missed. The L's die
 area is its bounding box less the notch of 1673.28 x 1254.96 um.
 
-Slice index of a jump (ECO)
----------------------------
+Slice index of a jump
+---------------------
 
-The released ``ofp_slice`` divides the event's distance d from the open
-slice's start by ``SLICE_LEN`` one quotient bit a cycle, after doubling the
-divisor up to d. The first event after a jump of n slices waits about
-2 log2(n) cycles in the slice stage, 13 for n = 101 and 61 for the largest
-jump that the slice rules allow (n = 2^31 - 1 at ``SLICE_LEN`` = 1), and
-misses the 36 cycles of the interface specification (Latency). The change
-below bounds that wait to 6 cycles for every jump. It also gives each new
-slice the bank that the last opened slice did not take, so that a jump never
-waits for the tensor of the slice that it closes, and it holds an event's
-decision while the event waits for its bank. It is an engineering change on
-the released and routed top. The RTL stays as released, and a patch on a copy
-of the sources (``eco/rtl.patch``) changes ``ofp_slice`` alone. The ports of
-``ofp_slice`` and ``ofp_top``, the register file and every other unit are
-unchanged.
+The slice unit, ``ofp_slice``, finds the slice of an event from its distance
+d to the open slice's start. An event of the open or the next slice is
+decided in one cycle. After a jump of 2 or more slices the unit divides d by
+``SLICE_LEN`` in radix 4, three steps a cycle, and holds the event 6 cycles
+in the slice stage whatever the length of the jump. Each slice that opens
+takes the bank that the last opened slice did not take, so a jump never
+waits for the tensor of the slice that it closes. An event's decision holds
+while the event waits for its bank, even if ``SLICE_LEN`` is written
+meanwhile.
+
+Release 1.0.1 divided one quotient bit a cycle after doubling the divisor up
+to d. The first event after a jump of n slices waited about 2 log2(n) cycles
+in the slice stage, 13 for n = 101 and 61 for the largest jump that the slice
+rules allow (n = 2^31 - 1 at ``SLICE_LEN`` = 1), and missed the 36 cycles of
+the interface specification (Latency). It also took the bank from the index.
+Release 1.1 delivered the unit below as a change on the routed top of release
+1.0.1 (see ECO of the routed top), and the sources now contain it. The ports
+of ``ofp_slice`` and ``ofp_top``, the register file and every other unit are
+those of release 1.0.1.
 
 Cycles for the decision. An accepted event is in the input register in
 cycle 1 and in the hot-pixel filter's two stages in cycles 2 and 3. In cycle
@@ -823,7 +828,7 @@ the largest jump adds.
      - Cells of ``ofp_slice``
      - 10 ns by the layout estimate
      - Units changed
-   * - Restoring, radix 2, one step a cycle (released)
+   * - Restoring, radix 2, one step a cycle (release 1.0.1)
      - 61
      - 90
      - 3,100
@@ -841,7 +846,7 @@ the largest jump adds.
      - 5,941
      - met
      - ``ofp_slice``
-   * - Radix 4, three steps a cycle, sums while the event waits
+   * - Radix 4, three steps a cycle, sums while the event waits (chosen)
      - 6
      - 35
      - 4,386
@@ -868,66 +873,66 @@ misses the period. A carry-save (SRT) remainder shortens a step, but needs a
 carrying addition, a sign correction and a quotient conversion at the end,
 which gives the same 6 cycles with more to verify. It was not built.
 
-The chosen divider is radix 4 with three steps a cycle. At the decision the
-unit loads bits 29 to 0 of d into ``divide_quotient`` and three times
-``SLICE_LEN`` into ``divide_triple``, and divides bit 30 of d on the way in (a
-quotient bit only at ``SLICE_LEN`` = 1). The divisor itself is the held
-``SLICE_LEN`` (below). Five rounds in ``DIVIDE_DOWN`` follow. In each of the
-three steps of a round the next two bits of d come down, the partial remainder
-is compared with one, two and three times ``SLICE_LEN`` at once, and the
-largest multiple that fits is taken off. The quotient fills
-``divide_quotient`` from the right as the bits of d leave it. After 15 steps
-it holds n, and ``divide_remainder`` holds d minus n x ``SLICE_LEN``. In
-``DIVIDE_DONE`` the new index (index + n) and start (the event's time t minus
-the remainder) are summed from these registers while the event waits, and the
-event leaves in that cycle if its bank is free. The bank comes from a register
-of its own (below), not from the sum, so the decision path is no longer than
-in the release. Every jump takes 6 cycles. Jumps of 2 and 3 slices took 3 in
-the release. Keeping them short would put the comparison with four times
-``SLICE_LEN`` back on the decision, the release's latest path, for a case that
-already meets the bound.
+Divider. At the decision the unit loads bits 29 to 0 of d into
+``divide_quotient`` and three times ``SLICE_LEN`` into ``divide_triple``, and
+divides bit 30 of d on the way in (a quotient bit only at ``SLICE_LEN`` = 1).
+The divisor itself is the held ``SLICE_LEN`` (below). Five rounds in
+``DIVIDE_DOWN`` follow. In each of the three steps of a round the next two
+bits of d come down, the partial remainder is compared with one, two and three
+times ``SLICE_LEN`` at once, and the largest multiple that fits is taken off.
+The quotient fills ``divide_quotient`` from the right as the bits of d leave
+it. After 15 steps it holds n, and ``divide_remainder`` holds d minus n x
+``SLICE_LEN``. In ``DIVIDE_DONE`` the new index (index + n) and start (the
+event's time t minus the remainder) are summed from these registers while the
+event waits, and the event leaves in that cycle if its bank is free. The bank
+comes from a register of its own (below), not from the sum, so the decision
+path is no longer than in release 1.0.1. Every jump takes 6 cycles, where
+jumps of 2 and 3 slices took 3 in release 1.0.1. Keeping those short would put
+the comparison with four times ``SLICE_LEN`` back on the decision, which was
+release 1.0.1's latest path, for a case that already meets the bound.
 
 .. list-table::
    :header-rows: 1
 
    * - Register of ``u_slice``
-     - Released (bits)
-     - Patched (bits)
+     - Bits
+     - Release 1.0.1 (bits)
    * - ``divide_state``
-     - 3, five states
      - 2, ``DIVIDE_IDLE``, ``DIVIDE_DOWN``, ``DIVIDE_DONE``
+     - 3, five states
    * - ``divide_remainder``
-     - 32
      - 30
-   * - ``divide_divisor``
      - 32
-     - none, bits 29 to 0 of ``held_length``
    * - ``divide_quotient``
-     - 32
      - 32, dividend and quotient
-   * - ``divide_triple``
-     - none
      - 32
+   * - ``divide_triple``
+     - 32, three times ``SLICE_LEN``
+     - none
    * - ``divide_rounds``
-     - none
      - 3
-   * - ``divide_shift``
-     - 5
      - none
-   * - ``divide_index``, ``divide_start``
-     - 32 each
-     - none, sums of other registers
    * - ``open_bank``
-     - none, bit 0 of ``reference_index``
      - 1, bank of the last opened slice
+     - none, bit 0 of ``reference_index``
    * - ``held_length``
-     - none
      - 32, ``SLICE_LEN`` held while an event waits
-   * - ``waiting``
      - none
+   * - ``waiting``
      - 1, an event was offered and not taken in the cycle before
+     - none
+   * - ``divide_divisor``
+     - none, bits 29 to 0 of ``held_length``
+     - 32
+   * - ``divide_shift``
+     - none
+     - 5
+   * - ``divide_index``, ``divide_start``
+     - none, sums of other registers
+     - 32 each
 
-No other register of the unit changes its name, width or function.
+Every other register of the unit has the name, width and function that it
+had in release 1.0.1.
 
 SLICE_LEN written in mid-traffic. The clk side's ``SLICE_LEN`` is loaded in
 one cycle from the word that the register crossing holds, never in part. In
@@ -938,40 +943,39 @@ start and the divisor all use the held copy, and the reference slice moves
 only when the event is taken. An event is therefore judged in every cycle of
 its wait with the same length against the same slice, and a write during a
 division or a bank wait leaves its decision as first made. The next event
-takes the new value. The release instead moved the reference slice to the
+takes the new value. Release 1.0.1 instead moved the reference slice to the
 waiting event's slice at once and judged the event again with the new value,
 which could give a slice of neither length (Design review, case 21).
 
-Timestamp wrap. d is taken modulo 2^32 as in the release, and d of 2^31 or
-more keeps the event in the open slice without a division. A division sees d
-below 2^31 only, and the new start t minus the remainder and the new index
-both wrap modulo 2^32.
+Timestamp wrap. d is taken modulo 2^32, and d of 2^31 or more keeps the event
+in the open slice without a division. A division sees d below 2^31 only, and
+the new start t minus the remainder and the new index both wrap modulo 2^32.
 
 Range of SLICE_LEN. A jump needs d of twice ``SLICE_LEN`` or more, so
 ``SLICE_LEN`` is below 2^30 whenever the unit divides. The divisor is
 therefore 30 bits, bits 29 to 0 of ``held_length``, and its triple fits in 32.
-An assertion stops a simulation that divides with a larger ``SLICE_LEN``.
-``SLICE_LEN`` = 1 gives the largest quotient, 31 bits. At 2^31 - 1 the only
-later slice is the next one (d = 2^31 - 1), and at 2^32 - 1 every event stays
-in the open slice.
+In simulation an assertion reports an error when a jump is divided with a
+larger ``SLICE_LEN``. ``SLICE_LEN`` = 1 gives the largest quotient, 31 bits.
+At 2^31 - 1 the only later slice is the next one (d = 2^31 - 1), and at
+2^32 - 1 every event stays in the open slice.
 
 Bank rule. ``open_bank`` holds the bank of the last opened slice, and every
 slice that opens takes the other one, whatever the step in the index. A reset
-or a discard sets it to bank 1, so that slice 0 takes bank 0 as in the
-release. An event of a later slice, after a jump or not, closes the open slice
-at its decision and waits, in ``DIVIDE_DONE`` after a jump, until the new
-slice's bank is free. That bank is the one of the slice opened before the open
-one, so an event alone in the design never waits for the tensor of the slice
-that it closes. It waits only while the slice two before its own still
-streams, which needs two slices to close within the about 930 cycles of a
-tensor with ``tn_tready`` high, or the stream held back. A count slice that
-takes up the index of a slice closed by the park time-out also takes the other
-bank. The release took bit 0 of the index, so a jump of an even number of
-slices waited about 930 cycles for the tensor of the slice that it closed,
-unless the time-out had closed that slice and its tensor had left (Design
-review, case 19). No other unit derives a bank from the index: the router, the
-result merge, the accumulator and the stream take the bank from ``ofp_slice``,
-and the reference model keeps no banks.
+or a discard sets it to bank 1, so that slice 0 takes bank 0. An event of a
+later slice, after a jump or not, closes the open slice at its decision and
+waits, in ``DIVIDE_DONE`` after a jump, until the new slice's bank is free.
+That bank is the one of the slice opened before the open one, so an event
+alone in the design never waits for the tensor of the slice that it closes.
+It waits only while the slice two before its own still streams, which needs
+two slices to close within the about 930 cycles of a tensor with
+``tn_tready`` high, or the stream held back. A count slice that takes up the
+index of a slice closed by the park time-out also takes the other bank. No
+other unit derives a bank from the index. The router, the result merge, the
+accumulator and the stream take the bank from ``ofp_slice``, and the
+reference model keeps no banks. Release 1.0.1 took bit 0 of the index, so a
+jump of an even number of slices waited about 930 cycles for the tensor of the
+slice that it closed, unless the time-out had closed that slice and its tensor
+had left (Design review, case 19).
 
 Park, wake and discard. The park time-out closes the open slice and keeps its
 index and start, so a later jump divides as usual, and the new slice's kind is
@@ -982,10 +986,9 @@ time in bank 0.
 
 Reset. ``divide_state``, ``open_bank`` and ``waiting`` are reset
 asynchronously with the unit. The datapath registers, ``held_length``
-included, are loaded before they are used and have no reset, as in the
-release.
+included, are loaded before they are used and have no reset.
 
-The latency from acceptance to the accumulator write becomes:
+The latency from acceptance to the accumulator write is:
 
 .. list-table::
    :header-rows: 1
@@ -999,169 +1002,120 @@ The latency from acceptance to the accumulator write becomes:
    * - Of a slice whose bank still holds an earlier slice
      - 36 at most after the last beat of that slice's tensor
 
-Cost. The patched top was synthesized as the release, into
-``build/eco_rtl``.
+Cost. Synthesized, the change adds 1,604 cells (4.7%) to the top and takes 35
+registers away. The top of these sources has 35,476 cells, against 33,872 in
+release 1.0.1 (run 044). A division round, from ``u_slice.divide_quotient`` to
+``u_slice.divide_remainder``, became the top's latest path, and the layout
+estimate at synthesis met 10 ns on it by 0.01 ns only. The size check's
+setting is 28,000 cells, twice the first estimate of the top, and its ceiling
+of 1.5 times that, 42,000 cells, still holds. The top is 4.6% above the
+33,900 cells planned for it (Levels and units).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Synthesis of ``ofp_top``
-     - Released
-     - Patched
-   * - Cells
-     - 33,878
-     - 35,482
-   * - Registers
-     - 7,164
-     - 7,129
-   * - Area (um2, with the partitions and memories)
-     - 8,347,545
-     - 8,362,240
-   * - Worst slack, ideal clocks and fan-out wires
-     - -2.77 ns
-     - -2.56 ns
-   * - Total negative slack, the same
-     - -1,698 ns
-     - -1,310 ns
-   * - 10 ns by the layout estimate
-     - met by 0.07 ns
-     - met by 0.01 ns
-   * - Latest path by the layout estimate
-     - ``u_slice.reference_start`` to a router buffer
-     - a division round, ``u_slice.divide_quotient`` to
-       ``u_slice.divide_remainder``
-
-The change adds 1,604 cells (4.7%) and takes 35 registers away. Its latest
-path meets 10 ns by the estimate, like every path that synthesis sizes to the
-period, but by 0.01 ns only. By cell delays alone, without wires
-(``eco-paths``), a round arrives at 7.00 ns against 6.75 ns for the released
-divider's step, and the event's way from the filter to the router's buffers
-at 5.99 ns against 6.10 ns. The slice records arrive at 7.12 ns against
-6.89 ns, since the next slice's start now adds ``SLICE_LEN`` or
-``held_length`` as ``waiting`` selects. The size check's setting is 28,000
-cells, twice the first estimate of the top, and its ceiling of 1.5 times that,
-42,000 cells, still holds. The patched top is 4.7% above the 33,900 cells
-planned for the top (Levels and units).
-
-Verification. With ``include eco/eco.mk`` in the Makefile, these targets
-work on the patched copy in ``build/eco/src``:
+Verification. The unit has a testbench of its own,
+``tests/slice/ofp_slice_tb.sv``, and the design's testbench measures the
+latency after a jump.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Does
-   * - ``eco-src``
-     - Copies ``rtl/``, ``tb/``, ``model/``, ``design.json`` and ``designs/``
-       and applies ``eco/rtl.patch``, then ``eco/tb.patch``. A patch that
-       needs an offset or fuzz fails.
-   * - ``eco-unit``
-     - Unit bench of the patched ``ofp_slice``: index, start, bank and tensor
-       records against integer division and alternating banks, 6 cycles for
-       each jump and none for other events, no wait once the bank is free, a
-       ``SLICE_LEN`` write at each cycle of a division and during a bank
-       wait, jumps of 2 to 9 slices alone, the park time-out, consecutive
-       short slices, and discard and reset in each cycle of a division.
-       ``ECO_UNIT_SLICE`` names another ``ofp_slice`` and
-       ``ECO_UNIT_ARGS=+only=NAME`` runs one group of cases
-   * - ``eco-synth``, ``eco-paths``
-     - Synthesis of the patched top, and its slice paths beside the
-       release's
-   * - ``eco-bench``, ``eco-latency-jump``
-     - The bench's twelve runs, and its jump latency run, which counts every
-       case and fails above 36 cycles
-   * - ``eco-signoff-bench``
-     - Sign-off's design and bench checks on a copy of the top's
-       configuration that names the patched sources
+   * - ``bench-slice``
+     - Unit bench of ``ofp_slice``. It checks the index, start, bank and
+       tensor records against integer division and alternating banks, 6
+       cycles for each jump and none for other events, and no wait once the
+       bank is free. Its cases include a ``SLICE_LEN`` write at each cycle of
+       a division and during a bank wait, jumps of 2 to 9 slices alone, the
+       park time-out, consecutive short slices, and discard and reset in each
+       cycle of a division. ``BENCH_SLICE_SOURCE`` names another
+       ``ofp_slice``, and ``BENCH_SLICE_ARGS=+only=NAME`` runs one group of
+       cases (``ones``, ``lengths``, ``multiples``, ``long``, ``write``,
+       ``alone``, ``timeout``, ``short``, ``wait_write``, ``interruptions``
+       or ``random``). It ends with ``slice unit: PASS``.
+   * - ``bench-slice-old``
+     - Rebuilds release 1.0.1's slice unit from
+       ``tests/cases/ofp_slice_1.0.1.patch``, runs ``bench-slice`` on it and
+       passes only when the bench reports a fault.
+   * - ``bench-latency-jump``
+     - The testbench's ``+test=latency_jump`` run on the sources. It measures
+       an event alone after jumps of 2, 3, 4, 101 and 65,537 slices and of
+       2^31 - 1 slices at ``SLICE_LEN`` = 1, each after a park time-out and
+       after a plain gap, and fails above 36 cycles.
 
-The bench patch (``eco/tb.patch``) changes two things in the testbench. Its
-guess of a held event, which keeps mode changes away from an event that waits
-for its bank, counts the slices that hold a bank instead of taking their
-index mod 2. The twelve runs pass with either, since the old guess is the
-stricter one. The jump latency run now counts the cases after a plain gap as
-well. There the header of the measured slice follows the tensor of the slice
-that the jump closed, so the bench offers eight events of a listed hot pixel
-right behind the measured event. They fill the input stages and are taken
-again only once the event has left the slice stage, which times its stay
+After a plain gap the jump closes the open slice, and the header of the
+measured slice follows the tensor of that slice, so the header alone does not
+show the latency. The testbench therefore offers eight events of a listed hot
+pixel right behind the measured event. They fill the input stages and are
+taken again only once the event has left the slice stage, which times its stay
 there at the ports. The way past the slice stage is that of the time-out case
 of the same jump, whose header gives the whole latency, and the run fails if
-that way differs between jumps.
+that way differs between jumps. The testbench's latency run (``+test=latency``)
+runs the jump cases too, and the top's sign-off limits bound its figure
+``bench_latency_jump_cycles`` at 36 cycles. The testbench also keeps mode
+changes away from an event that waits for its bank. It takes an event as held
+when the open slice and the slices not yet streamed are more than two, which
+follows the bank rule.
 
 The unit bench runs 4,526 decisions with 2,586 jumps, among them every jump
 of 2, 3, 4, 101, 65,537 and 2^31 - 1 slices at several lengths, d just below,
 at and above multiples of ``SLICE_LEN``, d of 2^31 - 1 and 2^31, and
-``SLICE_LEN`` of 1, 2^31 - 1 and 2^32 - 1. It fails on the released
-``ofp_slice``, and on the first patch, which took the bank from the index.
-The twelve bench runs and sign-off's design and bench checks pass on the
-patched sources. The jump latency run measures 32 cycles for each of the 12
-cases, after a plain gap and after the park time-out alike. The release takes
-29, 29, 31, 39, 59 and 87 cycles for the jumps after the time-out, and 952
-cycles for a jump of 2 or 4 slices after a gap, 923 of them waiting for the
-tensor of the slice that the jump closed. The jump run stays outside the
-sign-off bench, which holds twelve runs at most.
+``SLICE_LEN`` of 1, 2^31 - 1 and 2^32 - 1. It fails on release 1.0.1's unit,
+and on a first version of the change that took the bank from the index. The
+jump latency run measures 32 cycles for each of the 12 cases, after a plain
+gap and after the park time-out alike (run 046). On release 1.0.1's unit it
+measures 29, 29, 31, 39, 59 and 87 cycles for the jumps after the time-out,
+and 952 cycles for a jump of 2 or 4 slices after a gap, nearly all of them
+spent waiting for the tensor of the slice that the jump closed (run 041).
 
 ECO of the routed top
 ---------------------
 
-The change above reaches the chip as an engineering change on the routed
-database of release 1.0.1, so that the partitions, the pins, the outline, the
-clock tree and nearly all of the top's cells and wires stay as signed off.
-``make ofp_top`` still rebuilds the released top unchanged from ``rtl/``, and
-the ECO is a scripted stage after it (``flow/ofp_top_eco/``), each step
-saving its database under ``build/ofp_top_eco``:
+Release 1.1 carried the slice unit above as an engineering change (ECO) on
+the routed database of release 1.0.1, so that the partitions, the pins, the
+outline, the clock tree and nearly all of the top's cells and wires stayed as
+signed off. The ECO added 10,471 cells and removed 8,070, and no released
+cell was moved or resized. Setup slack at the slow corner fell from +1.516 ns
+to +0.374 ns, to the slice unit's new paths (run 044). The ECO's top had a
+sign-off configuration of its own, with a frozen check against the released
+layout and goals on the cells added, removed, moved and resized, and passed
+in ``make signoff`` of commit ``5228a9f`` (run 046). The top is now
+implemented from the sources like any other level.
 
-.. list-table::
-   :header-rows: 1
+The ECO stage's scripts stay in ``flow/ofp_top_eco/`` for a change to the top
+after hand-off. Their make rules and the sign-off configuration are in commit
+``5228a9f``, and they last ran for release 1.1 (run 046). The rules pass the
+released database, the results folder, the constraints and the libraries of
+both corners in the environment, and pin the layout's thread count to the
+released top's, whose results the steps must follow. The steps run in this
+order, each reading what the one before saved in the results folder:
 
-   * - Target
-     - Does
-   * - ``ofp_top_eco-synth``
-     - Synthesis of the patched sources with the release's script and
-       constraints.
-   * - ``ofp_top_eco-patch``
-     - Compares every end point (register input, port and macro pin) of the
-       patched netlist with the released layout's, by the function of its
-       cone down to registers, ports and macro outputs: structure first, then
-       random simulation, then a satisfiability solver for what the two leave
-       open. Each end point that differs is mended from the top of its cone
-       down, keeping every gate whose function still holds and wiring only
-       the inputs that differ, and otherwise gets a new cone, built from
-       layout nets of the same function where they exist. New registers take
-       the chain places of removed ones of the same unit, gates that drive
-       nothing any more are swept, and a simulation of the patched layout
-       netlist checks every end point against the patched netlist.
-   * - ``ofp_top_eco-place``
-     - Places each new cell at the mean of what it connects to and
-       legalizes with every released cell locked; hangs each new flop on the
-       nearest clock leaf with room for a sink at the depth of its neighbours'
-       leaves; repairs setup and hold at both corners on new cells alone; and
-       removes the clock buffers that the removed flops left without a sink.
-   * - ``ofp_top_eco-route``
-     - Reroutes only the nets whose pins changed or that touch a new cell,
-       incrementally, repairs antennas on them, fills the rows again and
-       counts the cells added, removed, moved and resized against the
-       released database.
-   * - ``ofp_top_eco-gds``, ``ofp_top_eco-picture``
-     - The GDS merge as for the released top, and the picture of the ECO's
-       cells on the released layout (``doc/images/ofp_top_eco.png``).
-   * - ``ofp_top_eco-checks``
-     - The project's own checks and the hand-off views on the ECO's layout:
-       scan shift and capture, the four-state reset on the patched RTL and
-       the ECO's netlist, flat timing with the partitions, the power-down
-       simulation and its disturbed cases, and ``make handoff``.
-   * - ``ofp_top_eco-utilization``
-     - Logic cells over the rows of the released and the ECO's routed top.
+#. ``read_netlist.tcl`` reads the synthesis netlist of the changed sources,
+   made with the top's own synthesis script and constraints, and writes its
+   connections, a line for each port and each cell, to ``patched.net``.
+#. ``patch.tcl`` opens the released routed database and records its cells and
+   nets in ``start.record``. With ``cones.tcl`` it compares every end point of
+   the changed netlist with the layout's by the function of its cone, mends or
+   rebuilds each cone that differs, puts new registers on the chain places of
+   removed ones of the same unit and sweeps the gates that drive nothing. A
+   simulation of every end point must then match the changed netlist. It
+   saves ``patch.odb`` and lists the added and removed cells and the flops
+   still to be stitched in ``patch.record``.
+#. ``place.tcl`` places the new cells with every released cell locked, hangs
+   each new flop on the nearest clock leaf with room for a sink at its
+   neighbours' depth in the tree, and stitches the flops that took no
+   removed flop's place into the scan chains. It repairs setup and hold at
+   both corners on new cells alone, removes the clock buffers left without a
+   sink and saves ``place.odb``.
+#. ``route.tcl`` reroutes incrementally the nets whose pins changed or that
+   touch a new cell, repairs their antennas, fills the rows and counts the
+   cells added, removed, moved and resized against ``start.record``. It saves
+   ``final.odb``, ``final.def`` and ``final.v``, with timing at both corners
+   in ``route_timing.rpt``.
+#. The GDS is streamed from ``final.def`` by the top's own stream script, and
+   ``picture.py`` draws the new cells in red over the released layout, with
+   the box round them.
 
-Sign-off. ``signoff/ofp_top_eco.toml`` takes the top's limits unchanged and
-names the ECO's synthesis netlist, final DEF and GDS and the patched design
-description. Its frozen check starts from the released final DEF and keeps
-the ports, pins, pin order, outline and clock tree; it leaves out the slice
-unit's cells and the one clock leaf buffer whose sinks were all removed
-flops, because those are what the ECO must change. The netlist, the
-placement and the base layers change with the new and removed cells, which
-the goals bound instead: the jump latency of the patched bench at most 36
-cycles, no released cell moved or resized, and cells added, cells removed and
-nets rerouted each within 2% of the ECO as built. The equivalence checks of
-that run prove the ECO's netlist against the patched synthesis and the
-patched RTL, and its mutants and coverage run on the patched RTL. Its levels
-check rests on the partition's run.
+The cone comparison runs down to registers, ports and memory outputs, so a
+change inside one unit also rebuilds the cones that read its changed
+registers. That made release 1.1's ECO larger than a change at the unit's
+boundary needs (run 044).
