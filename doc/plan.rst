@@ -689,12 +689,13 @@ margins between the partitions only make the bound stronger.
 
 The north-middle cell offers 1,412,302 um2 of rows for the top's standard
 cells, the floorplan check's measure. 54% of that is 762,643 um2 of cells,
-and the lower edge of the target's two-point band, 52%, is 734,397 um2. The
-top now places 723,944 um2, 51.3% (commit ``b796494``, and 52.6% routed on
-an earlier run of the same RTL). That is 38,699 um2 short of 54%, so the target
-stays missed by 0.7 points and is listed as missed with its measured figure.
-The figure rose from 37.3% (run 020) because of the router's buffers, not to
-reach the target. No logic or blockage is added to raise it.
+and the lower edge of the target's two-point band, 52%, is 734,397 um2. With
+the router's buffers the top placed 723,944 um2, 51.3% (commit ``b796494``),
+0.7 points below the band, through releases 1.0 to 1.1. With the slice unit's
+divider of release 2.0 it places 739,506 um2, 52.4%, and meets the target
+(run 049). The figure rose from 37.3% (run 020) with the router's buffers and
+the divider, never to reach the target: no logic, blockage or density
+setting was added or changed for it.
 
 RTL freeze and outlines
 -----------------------
@@ -751,8 +752,9 @@ utilization: the width is 3 w + 2 c + 2 e and the height half of it, with the
 notch a third wide and half high (see Floorplan). The north-middle cell
 offers 1,412,302 um2 of rows. At the frozen RTL the top's cells filled 37.3%
 of them at placement (run 020 and its rebuild) and 38.1% routed (538,349
-um2, run 024). With the router's buffers they fill 51.3% at placement
-(723,944 um2, commit ``b796494``), and the target stays missed. The L's die
+um2, run 024). With the router's buffers they filled 51.3% at placement
+(723,944 um2, commit ``b796494``), and with the slice unit of release 2.0
+they fill 52.4% (739,506 um2, run 049). The L's die
 area is its bounding box less the notch of 1673.28 x 1254.96 um.
 
 Slice index of a jump
