@@ -203,3 +203,24 @@ renamed (commit ``e53ee71``).
 
 Not run here: the partition's draws (its RTL is unchanged, and sign-off's
 partition run repeats them).
+
+``make -j 3 -f tests/mutants/mutants.mk mutant-proofs`` on the merged sources
+first ended with 18 passed and 3 failed: top 100 stopped undecided at its
+900 s limit while the machine ran three other sign-off jobs (a load of about
+36 on 15 cores). Run again alone it was proved equivalent under its job's
+reset condition in 732 s (run 040 took 247 s on the released sources). The
+target then ended with 19 passed and 2 failed, the two undecided jobs of run
+048 (``top-110``, formerly ``top-109``, with every input free, and
+``top2-14-use``), each claim decided by another job:
+
+::
+
+   PASS mutant 100 (top, control): (b) equivalent in 732.2 s by prove with abc pdr
+   PASS mutant 110 (top, control): (c) different in 378.7 s by bmc with smtbmc yices, 244 cycles, differs at cfg_load
+   FAIL mutant 110 (top, control): undecided, undecided in 1202.4 s by bmc with smtbmc yices
+   PASS mutant 103 (top, seed 2, control): (c) different in 11.4 s by prove with abc pdr, 1 cycles, differs at g_bank[1].u_memory.u_macro.A_REN
+   FAIL mutant 14 (top, seed 2): undecided, undecided in 903.1 s by prove with abc pdr
+   19 passed, 2 failed
+
+The proof of top 100 now takes most of its time limit, so on a loaded
+machine it can end undecided, which the target reports as a failure.
