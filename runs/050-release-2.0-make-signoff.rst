@@ -70,5 +70,8 @@ ended in SIGNOFF PASS (``record`` not applicable in a recording run) and left
 rows had been written from the figures of run 049's sign-off reports.
 
 CI (``.ci/run`` with an empty home, fresh clone of ``e0e0c5b``, beside this
-run): 16 passed, 0 failed in 2,278 s, at a load of up to 40; see the README
-for a run on a quiet machine.
+run): 16 passed, 0 failed in 2,278 s, at a load of up to 40. Again on a
+fresh clone of ``091ea58`` with nothing else running: 16 passed, 0 failed in
+1,182 s, the four lanes taking 1,176 s (the top's bench with coverage and
+mutants), 886 s (the partition's mutants), 376 s (the partition's bench) and
+about 280 s (the short checks).
