@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "die_area_um2"
 max = 1921000
+
+# Power at the sustained workload, 15% below release 2.0's 38.60 mW
+[[goal]]
+figure = "power_mw"
+max = 32.8

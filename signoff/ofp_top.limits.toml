@@ -98,3 +98,9 @@ max = 36
 [[goal]]
 figure = "die_area_um2"
 max = 12600000
+
+# Power at the sustained workload with the four partitions, 15% below
+# release 2.0's 196.19 mW
+[[goal]]
+figure = "power_mw"
+max = 166.8

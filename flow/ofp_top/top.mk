@@ -104,9 +104,9 @@ ofp_top-place: $(ofp_top_OUT)/place.odb
 ofp_top-junction: $(ofp_top_OUT)/route.odb
 ofp_top-picture: $(ofp_top_PICTURE) $(ofp_top_JUNCTION)
 
-# Hold the placed design to the floorplan and scan targets; misses listed in signoff/pending are reported
+# Hold the placed design to the floorplan and scan targets; misses listed in tb/pending are reported
 ofp_top-check: $(ofp_top_OUT)/place.def
-	$(ofp_top_LAYOUT_ENV) CHECK_DEF='$<' CHECK_PENDING='signoff/pending' timeout 600 openroad -exit \
+	$(ofp_top_LAYOUT_ENV) CHECK_DEF='$<' CHECK_PENDING='tb/pending' timeout 600 openroad -exit \
 	  flow/ofp_top/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|MISS|Outline|Cells|Floorplan check)'; \
 	  exit $${PIPESTATUS[0]}
 
