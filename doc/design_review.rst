@@ -7,7 +7,8 @@ through it and reported the faults that they could show. A second review of
 the plan added cases 14 to 18, and a review of the change to the slice unit,
 first delivered as an engineering change in release 1.1, added cases 19 to
 23. Case 24 came from a reading of the sources against the specification
-after release 1.1. The table keeps each fault, its severity, the fix and the
+after release 1.1. A review of release 2.1's power design, given only the
+requirements and that design, added cases 25 to 30. The table keeps each fault, its severity, the fix and the
 test or run that covers it. Test names are the bench's runs
 (``+test=NAME``), the flow's records in ``runs/``, and make targets such as
 ``bench-slice``, the slice unit's bench, with its groups of cases
@@ -228,6 +229,66 @@ test or run that covers it. Test names are the bench's runs
        the values in use, every tensor checked and the stop seen at
        ``ev_ready``; ``bench-quiet-drain`` (run 048). A load that changes a
        value under traffic has no test, since its outcome is free.
+   * - 25
+     - With the scrub paced, an event that writes a lane of the word that
+       the scrub has read but not yet written back would see its new stamp
+       zeroed, if the old one had been stale.
+     - High
+     - Kept from release 1.0: the bank records the lanes that events write
+       to the scrub's word between its read and its write and leaves them
+       out of the scrub's mask. The pace leaves the read-to-write time at
+       six cycles at most, as before.
+     - ``scrub``: scrub writes raced by event writes to the same word, every
+       tensor checked against the model; ``bench-scrub``: every scrub write
+       checked against the lanes that events wrote since its read
+   * - 26
+     - The expected savings take 0.21 events a cycle from the workload's
+       activity, which includes the clear after reset, where a partition at
+       the full rate takes 0.26: the read saving would be 3.6 mW and the
+       scrub's 2.4 mW.
+     - Low
+     - The goals are judged by sign-off's power check on its own workload,
+       and the design is measured there, 2.0 beside 2.1.
+     - Run 052: sign-off's power of both releases by group and unit
+   * - 27
+     - The sweep bound needs the scrub's address to wrap at word 959 and its
+       tick to run through stalls, and no outcome shows a slow scrub, so a
+       pace of 11 cycles (10,560 per sweep) passes the bench.
+     - Medium
+     - The address wraps at 959, and the tick runs in every cycle in which
+       the partition accepts events, whatever the output does. The
+       interface specification states the pace and the bound.
+     - ``bench-scrub``: every revisit of every word at the smallest and
+       largest ``UNIT_CYCLES`` under the busiest bank schedule, against
+       10,000 cycles; ``bench-scrub-slow`` fails it with a pace of 11
+   * - 28
+     - The top's utilization falls to about 52.2% against a floor of 52%,
+       leaving about 3,000 um2 for repair, and the top's goal is met without
+       its gates.
+     - Medium
+     - The top keeps its gates, the largest share of its own power taken as
+       far as its band allows, and the floorplan check holds the band at
+       every placement. Larger gate groups wait for a smaller outline.
+     - Floorplan checks at placement of both levels (run 052)
+   * - 29
+     - A register behind a gate that opens only on its load would miss a
+       hardware update or a synchronous reset.
+     - Low
+     - No gated register changes other than by its load, and those with a
+       reset take it asynchronously, without a clock.
+     - ``resets``: each reset in mid-traffic; the gated groups' netlist test
+       (hold with the enable low, shift with the gate open)
+   * - 30
+     - The gates' fan-out adds clock buffers outside the area estimate, the
+       reduced reads need directed columns, and the new registers change the
+       scan chains.
+     - Low
+     - Clock buffers come after placement, where utilization is measured.
+       Reads are counted per event at the edge columns and every lane. The
+       chains are checked again on the new layouts.
+     - ``bench-accesses``: columns 0 to 7, 318, 319 and random ones, both
+       row parities, owned events, copies and drops; floorplan checks and
+       scan shift and capture on the new layouts
 
 Notes
 -----

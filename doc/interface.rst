@@ -96,13 +96,13 @@ Top-level ports
      - in
      - 1
      -
-     - Scan shift enable
+     - Scan shift enable, which also opens every register clock gate
    * - ``scan_mode``
      - in
      - 1
      -
-     - Test mode: bypasses reset synchronizers, enables clock gates and
-       overrides the power controls
+     - Test mode: bypasses reset synchronizers, enables the partition clock
+       gates and overrides the power controls
    * - ``scan_in``, ``scan_out``
      - in, out
      - 12, 12
@@ -301,7 +301,12 @@ current stamp from the last event's stamp, one unit every
 ``UNIT_CYCLES`` x 2^``STAMP_SHIFT`` cycles of its clock. In idle bank cycles
 it reads every word of the stamp memory in turn and zeroes each stamp whose
 age against that estimate, (estimate - sn) mod 2^16, exceeds 49,152 (three
-quarters of the wrap). It visits every word within 10,000 cycles. The
+quarters of the wrap). While the partition accepts events, a scrub read
+falls due in each of the four banks once every 10 cycles and waits for a
+cycle free of event accesses, at most three cycles, and a bank holds 960
+words, so every word is visited again within 9,603 cycles, which is within
+the sweep of 10,000 cycles that the lateness L above allows for. The bound
+is in cycles at every ``UNIT_CYCLES`` and ``STAMP_SHIFT``. The
 estimate lags the event time by at most the lateness L allowed above, so a
 stamp is always cleared before its true age reaches 49,152 plus L plus the
 sweep, which is below 2^16, and a cell left quiet for longer than the wrap
@@ -309,6 +314,19 @@ is empty, never valid. The reference model treats a stamp more than 2^15 + 1
 units old as empty. A stamp between 2^15 and 49,152 units old is not valid
 either, because ``WINDOW`` and ``REFRACTORY`` are at most 2^15. The outcome of any event therefore does not depend on when the
 scrub visits a word, as long as event time follows real time as stated above.
+
+Stamp memory accesses. A partition keeps its stamps in four single-port
+banks, four stamps to a 64-bit word, with rows of one parity in two banks
+and the even and odd words of a row split between them (design plan, "Stamp
+memory"). An event or a copy at column c of local row r reads, in rows r,
+r - 1 and r + 1, the words that hold columns c - 1 to c + 1: one word a row
+when (c - 1) mod 4 is 0 or 1, and two otherwise, where column 0 counts c - 1
+as lane 3 of the word before it. That is 3 or 6 reads. It then writes its
+stamp with a mask to one lane of one word, unless the refractory check drops
+it. Its reads and its write take one slot of three cycles. The scrub adds
+one read a bank every 10 cycles while the partition accepts events, and one
+masked write for each word in which it finds a stamp to zero. The clear
+after reset and after a memory test writes every word of every bank once.
 
 Configuration ranges. ``WINDOW`` and ``REFRACTORY`` written above 32,768 are
 stored as 32,768. ``MIN_NEIGHBOURS`` above 8 is stored as 8. ``SLICE_LEN``
@@ -633,7 +651,8 @@ Partition ports
    * - ``scan_en``, ``scan_mode``
      - in
      - 1, 1
-     - Scan shift enable and test mode
+     - Scan shift enable, which opens every clock gate of the partition, and
+       test mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2, 2

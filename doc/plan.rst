@@ -1121,3 +1121,181 @@ The cone comparison runs down to registers, ports and memory outputs, so a
 change inside one unit also rebuilds the cones that read its changed
 registers. That made release 1.1's ECO larger than a change at the unit's
 boundary needs (run 044).
+
+Power at the sustained workload
+-------------------------------
+
+Release 2.0 draws 196.19 mW at the sustained workload, 38.60 mW in each
+partition and 41.81 mW in the top's own logic (sign-off's power check, run
+050). Release 2.1 takes the power down by 15% at both levels (at most 32.8
+and 166.8 mW) with the same function, floorplan, outline, memories and
+targets. The top's figure counts each partition copy at its own run's power,
+so a partition at 31.2 mW meets the top's goal with the top's logic
+unchanged. Run 051 reads release 2.0's power by group and unit from
+sign-off's table of instance power (``flow/power_breakdown.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, mW
+     - Partition
+     - Top's own logic
+   * - Memories
+     - 21.48 (55.7%)
+     - 0.94 (2.3%)
+   * - Registers with their clock pins
+     - 11.04 (28.6%)
+     - 28.43 (68.0%)
+   * - Clock tree
+     - 3.84 (10.0%)
+     - 10.44 (25.0%)
+   * - Other logic
+     - 2.24 (5.8%)
+     - 1.99 (4.8%)
+
+A register costs about 4.2 uW at 100 MHz whether its data moves or not (the
+partition's 79 applied configuration registers, which hold still through the
+workload, take 4.3 uW each): nearly all of it is the clock pin. Each memory
+draws 5.37 mW with its enable high in 61% of the cycles (the workload's
+activity): about 0.37 of a cycle for events, 0.03 for the clear after
+reset, 0.01 for scrub writes and the rest, about 0.21, for scrub reads.
+
+The changes below take each share at its cause, largest first.
+
+Stamp memory: scrub pace. Release 2.0 scrubs a bank in every idle cycle,
+four cycles a word (read, wait, check, write) and one read in about five
+cycles under the workload. The interface specification asks only that each
+word be visited within 10,000 cycles ("Stamp scrub"). In release 2.1 a
+counter shared by the four banks ticks once every 10 cycles while the
+partition runs, and each tick makes one scrub read due in every bank. A due
+read waits for a cycle in which the bank is free of event reads and writes.
+
+Worst-case sweep. Slots start at most every three cycles, and a bank is busy
+in at most three cycles in a row (the write of one event, then the reads of
+the next, whose row has the other parity), so a due read waits at most three
+cycles: counted from the tick at cycle T, it is issued by T + 4. The word
+is then in its wait and check steps at T + 5 and T + 6, and a masked write
+of stale stamps waits at most three more cycles and is issued by T + 10, so
+the scrub is back at its read step by T + 11, when the next tick's read
+falls due. No tick is lost, every bank reads one word every 10 cycles, and
+a word is visited again 960 ticks later: 9,600 cycles, give or take the
+three cycles of wait, which is 9,603 at most and within 10,000. The bound
+is in cycles, whatever ``UNIT_CYCLES`` and ``STAMP_SHIFT`` are, so the
+lateness that the specification allows stays that of release 2.0 at every
+setting. A pace counted in stamp units would save more where a stamp unit
+is longer than 10 cycles, but it would lengthen the sweep in stamp units and
+cut the allowed lateness at the smallest ``UNIT_CYCLES``, so it is not used.
+Expected saving: about 0.11 reads a cycle in each of four banks at 91.8 pJ a
+read (the kit's typical Liberty), 4.0 mW a partition.
+
+Stamp memory: accesses per event. Columns c - 1 to c + 1 lie in one word
+when c - 1 is in lane 0 or 1 of its word, and in two adjacent words when it
+is in lane 2 or 3 (column 0, whose c - 1 is lane 3 of word -1, reads two).
+Release 2.1 reads only the words that hold the three columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot cycle
+     - c - 1 in lane 0 or 1
+     - c - 1 in lane 2 or 3
+   * - 0
+     - row r and row r - 1, one word each (2 reads)
+     - row r and row r - 1, two words each (4 reads)
+   * - 1
+     - row r + 1, one word (1 read)
+     - row r + 1, two words (2 reads)
+   * - 2
+     - one masked write, none if the refractory check drops the event
+     - the same
+
+An event or a copy therefore takes 3 or 6 reads and at most one write. The
+own cell's word, which the refractory check reads, is always among those
+read. A bank that does not read keeps its last word in its capture
+register, and the window takes lanes from the low word only when c - 1 is
+in lane 0 or 1, so the unread word is never used. Expected saving: half the
+events read three words fewer, at about 0.21 events a cycle a partition,
+2.9 mW a partition.
+
+Registers and clock tree: clock gates. The kit has no enable flop, so every
+register with an enable loads its own output back through an enable select
+(an ``a22oi`` and an inverter, 16.3 um2). A register on a gated clock needs
+no select. Each gate is an ``ofp_clkgate`` (``sg13g2_slgcp_1``, 30.8 um2)
+whose test enable is ``scan_en``, so that scan shift clocks every gated
+register and capture observes the gate's enable logic. The partition clock
+gates in the top keep ``scan_mode``. Utilization at placement must stay in
+its band (52% and 54% within two points), which leaves the partition about
+11,400 um2 of placed cells before 50% and the top about 5,600 um2 before 52%
+(759,131 and 1,412,302 um2 of free rows, run 049's 51.5% and 52.4%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Gates and enable
+     - Area change, um2
+     - Power in 2.0, expected saving
+   * - Partition input queue entries (``u_queue``)
+     - 512
+     - 16, one an entry: a push to that entry
+     - -8,360 selects, +493 gates: -7,870
+     - 1.82 mW, about 1.7 mW
+   * - Partition stamp capture (``u_tsmem``)
+     - 256
+     - 4, one a bank: a read or the memory test in the cycle before
+     - no selects (they load every cycle); +123 gates, +196 for four enable
+       registers: +320
+     - 1.19 mW, about 0.8 mW
+   * - Top configuration copies and hot-pixel command (``u_regs``)
+     - 172
+     - 9, one a register: a configuration word of its code
+     - -2,800 selects, +278 gates: -2,530
+     - 0.74 mW, about 0.7 mW
+
+The capture registers' gate needs no select because the memory's output
+register changes only after a read (the kit's memory model loads it on a
+read alone), so a capture that skips the cycles after no read holds the word
+that it would have loaded. The scrub pace adds a 4-bit counter and a due
+flag a bank, about +600 um2. The partition should fall by about 7,000 um2,
+from 51.5% to about 50.6%, and the top by about 2,500 um2, from 52.4% to
+about 52.2%. Gating beyond that room belongs to a later release with a
+smaller outline; by the same figures it would save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Power in 2.0
+     - Area change
+   * - Top: router event buffers (``u_router.g_part``)
+     - 2,112
+     - 9.1 mW
+     - about -34,000 um2
+   * - Top: merge tag queues (``u_flow_arb.g_part``)
+     - 1,608
+     - about 5.9 mW
+     - about -26,000 um2
+   * - Top: hot-pixel list (``u_hotpix.list_*``)
+     - 704
+     - about 3.1 mW
+     - about -11,000 um2
+   * - Partition: result queue entries (``u_outq``)
+     - 264
+     - 1.01 mW
+     - about -4,000 um2
+   * - Partition: configuration frame and applied values (``u_cfg``)
+     - 159
+     - 0.68 mW
+     - about -2,500 um2
+
+Layout. The clock tree script builds the gated subtrees: each gate is
+placed by its registers, and the tree beyond it runs only while it is open.
+Clock-gating checks are timed like any other path. Skew and insertion delay
+are reported at both levels before and after.
+
+Expected result. Partition: 38.60 - 4.0 - 2.9 - 1.7 - 0.8, about 29 mW.
+Top: four partitions at about 29 mW and its own logic less 0.7 mW, about
+157 mW. Both goals would be met without the top's gates; those are the top's
+own largest share taken as far as its band allows.
