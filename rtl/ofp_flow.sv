@@ -15,9 +15,9 @@ module ofp_flow (
   output logic        st_clear_done,
   output logic        st_bist_done,
   output logic        st_bist_fail,
-  // Scan chains are stitched in layout
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan enable opens the clock gates; scan chains are stitched in layout
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   input  logic [1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -134,6 +134,7 @@ module ofp_flow (
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (in_take),
     .push_data  (in_data_q),
     .pop        (event_take),
@@ -146,6 +147,7 @@ module ofp_flow (
   ofp_tsmem u_tsmem (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .event_valid     (queue_valid),
     .event_data      (queue_data),
     .credit          (credit),

@@ -6,6 +6,7 @@ module ofp_flow_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -23,10 +24,19 @@ module ofp_flow_queue #(
   logic [POINTER_WIDTH:0]   count;
   logic [POINTER_WIDTH:0]   count_next;
 
-  // Store entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // Store entries, each on a clock gated by its own write
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ofp_clkgate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == POINTER_WIDTH'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_data;
     end
   end
 

@@ -5,6 +5,7 @@ module ofp_regs (
   input  logic        ring_rst_n,
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
   // access from the ring node
   input  logic        access_valid,
@@ -439,25 +440,115 @@ module ofp_regs (
   assign received_code  = config_received[35:32];
   assign received_value = config_received[31:0];
 
-  // Load the clk side copies and issue commands
+  // Load the clk side copies on clocks gated by their own codes, and issue commands
+  localparam int COPIES = 9;
+
+  logic [COPIES-1:0] copy_load;
+  logic [COPIES-1:0] copy_clk;
+
+  assign copy_load[0] = config_load && (received_code == REG_SLICE_LEN[3:0]);
+  assign copy_load[1] = config_load && (received_code == REG_STAMP_SHIFT[3:0]);
+  assign copy_load[2] = config_load && (received_code == REG_WINDOW[3:0]);
+  assign copy_load[3] = config_load && (received_code == REG_REFRACTORY[3:0]);
+  assign copy_load[4] = config_load && (received_code == REG_MIN_NEIGHBOURS[3:0]);
+  assign copy_load[5] = config_load && (received_code == REG_FLOW_FLOOR[3:0]);
+  assign copy_load[6] = config_load && (received_code == REG_UNIT_CYCLES[3:0]);
+  assign copy_load[7] = config_load && (received_code == REG_PARK_TIMEOUT[3:0]);
+  assign copy_load[8] = config_load && (received_code == REG_HOTPIX_WRITE[3:0]);
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    ofp_clkgate u_gate (
+      .clk         (clk),
+      .enable      (copy_load[copy]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk[copy])
+    );
+  end
+
+  always_ff @(posedge copy_clk[0] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_slice_len <= DEFAULT_SLICE_LEN;
+    end else begin
+      cfg_slice_len <= received_value;
+    end
+  end
+
+  always_ff @(posedge copy_clk[1] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_stamp_shift <= DEFAULT_STAMP_SHIFT;
+    end else begin
+      cfg_stamp_shift <= received_value[2:0];
+    end
+  end
+
+  always_ff @(posedge copy_clk[2] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_window <= DEFAULT_WINDOW;
+    end else begin
+      cfg_window <= received_value[15:0];
+    end
+  end
+
+  always_ff @(posedge copy_clk[3] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_refractory <= DEFAULT_REFRACTORY;
+    end else begin
+      cfg_refractory <= received_value[15:0];
+    end
+  end
+
+  always_ff @(posedge copy_clk[4] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_min_neighbours <= DEFAULT_MIN_NEIGHBOURS;
+    end else begin
+      cfg_min_neighbours <= received_value[3:0];
+    end
+  end
+
+  always_ff @(posedge copy_clk[5] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_flow_floor <= DEFAULT_FLOW_FLOOR;
+    end else begin
+      cfg_flow_floor <= received_value;
+    end
+  end
+
+  always_ff @(posedge copy_clk[6] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_unit_cycles <= DEFAULT_UNIT_CYCLES;
+    end else begin
+      cfg_unit_cycles <= received_value[7:0];
+    end
+  end
+
+  always_ff @(posedge copy_clk[7] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_park_timeout <= DEFAULT_PARK_TIMEOUT;
+    end else begin
+      cfg_park_timeout <= received_value;
+    end
+  end
+
+  always_ff @(posedge copy_clk[8] or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cmd_hotpix_entry <= 7'd0;
+      cmd_hotpix_x     <= 11'd0;
+      cmd_hotpix_y     <= 10'd0;
+      cmd_hotpix_valid <= 1'b0;
+    end else begin
+      cmd_hotpix_x     <= received_value[10:0];
+      cmd_hotpix_y     <= received_value[20:11];
+      cmd_hotpix_entry <= received_value[27:21];
+      cmd_hotpix_valid <= received_value[31];
+    end
+  end
+
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       cfg_ready          <= 1'b0;
       cfg_park           <= 1'b0;
-      cfg_slice_len      <= DEFAULT_SLICE_LEN;
-      cfg_stamp_shift    <= DEFAULT_STAMP_SHIFT;
-      cfg_window         <= DEFAULT_WINDOW;
-      cfg_refractory     <= DEFAULT_REFRACTORY;
-      cfg_min_neighbours <= DEFAULT_MIN_NEIGHBOURS;
-      cfg_flow_floor     <= DEFAULT_FLOW_FLOOR;
-      cfg_unit_cycles    <= DEFAULT_UNIT_CYCLES;
-      cfg_park_timeout   <= DEFAULT_PARK_TIMEOUT;
       cmd_part_load      <= 1'b0;
       cmd_hotpix_write   <= 1'b0;
-      cmd_hotpix_entry   <= 7'd0;
-      cmd_hotpix_x       <= 11'd0;
-      cmd_hotpix_y       <= 10'd0;
-      cmd_hotpix_valid   <= 1'b0;
       cmd_bist_start     <= 2'd0;
       cmd_count_clear    <= 1'b0;
     end else begin
@@ -475,39 +566,11 @@ module ofp_regs (
           REG_CTRL[3:0]: begin
             cfg_park <= received_value[0];
           end
-          REG_SLICE_LEN[3:0]: begin
-            cfg_slice_len <= received_value;
-          end
-          REG_STAMP_SHIFT[3:0]: begin
-            cfg_stamp_shift <= received_value[2:0];
-          end
-          REG_WINDOW[3:0]: begin
-            cfg_window <= received_value[15:0];
-          end
-          REG_REFRACTORY[3:0]: begin
-            cfg_refractory <= received_value[15:0];
-          end
-          REG_MIN_NEIGHBOURS[3:0]: begin
-            cfg_min_neighbours <= received_value[3:0];
-          end
-          REG_FLOW_FLOOR[3:0]: begin
-            cfg_flow_floor <= received_value;
-          end
-          REG_UNIT_CYCLES[3:0]: begin
-            cfg_unit_cycles <= received_value[7:0];
-          end
-          REG_PARK_TIMEOUT[3:0]: begin
-            cfg_park_timeout <= received_value;
-          end
           REG_PART_LOAD[3:0]: begin
             cmd_part_load <= 1'b1;
           end
           REG_HOTPIX_WRITE[3:0]: begin
             cmd_hotpix_write <= 1'b1;
-            cmd_hotpix_x     <= received_value[10:0];
-            cmd_hotpix_y     <= received_value[20:11];
-            cmd_hotpix_entry <= received_value[27:21];
-            cmd_hotpix_valid <= received_value[31];
           end
           REG_BIST_START[3:0]: begin
             cmd_bist_start <= received_value[1:0];

@@ -205,6 +205,7 @@ module ofp_top #(
     .ring_rst_n         (ring_rst_sync_n),
     .clk                (clk),
     .clk_rst_n          (clk_rst_n),
+    .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .access_valid       (access_valid),
     .access_write       (access_write),

@@ -3,6 +3,7 @@
 module ofp_tsmem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic [31:0] event_data,
   input  logic        credit,
@@ -56,6 +57,9 @@ module ofp_tsmem (
   localparam logic [9:0]  LAST_STAMP_ADDRESS = 10'd959;
   localparam logic [15:0] SCRUB_AGE          = 16'd49152;
   localparam logic [8:0]  LAST_COLUMN        = 9'd319;
+  // A scrub read falls due in each bank once every SCRUB_PACE cycles (interface specification,
+  // "Stamp scrub"): 960 words take 9,600 cycles, and a due read waits at most three cycles
+  localparam logic [3:0]  SCRUB_PACE         = 4'd10;
 
   mode_t       mode;
   slot_t       slot;
@@ -94,6 +98,9 @@ module ofp_tsmem (
   logic        estimate_tick;
 
   logic [63:0] read_data [4];
+
+  logic [3:0]  scrub_pace;
+  logic        scrub_tick;
 
   // Decode the event at the queue head
   assign event_stamp  = event_data[15:0];
@@ -207,6 +214,19 @@ module ofp_tsmem (
   );
 
   assign window_load = slot == SLOT_WRITE;
+
+  // Pace the scrub: one tick every SCRUB_PACE cycles while running, shared by the four banks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_pace <= 4'd0;
+    end else if (!running || scrub_tick) begin
+      scrub_pace <= 4'd0;
+    end else begin
+      scrub_pace <= scrub_pace + 4'd1;
+    end
+  end
+
+  assign scrub_tick = running && (scrub_pace == SCRUB_PACE - 4'd1);
   assign dropped     = drop;
 
   // Advance the estimate of the current stamp
@@ -237,6 +257,10 @@ module ofp_tsmem (
     logic        event_write;
     logic [9:0]  event_address;
     logic        busy;
+    logic        needed;
+    logic        scrub_due;
+    logic        capture;
+    logic        capture_clk;
     logic [3:0]  event_lanes;
     logic [3:0]  stale;
     scrub_t      scrub_state;
@@ -251,9 +275,11 @@ module ofp_tsmem (
     logic [63:0] sram_data;
     logic [63:0] sram_mask;
 
-    // Map the slot onto this bank
+    // Map the slot onto this bank. Columns c-1 to c+1 lie in one word when c-1 is in lane 0 or 1, and
+    // then only the bank that holds that word reads
     assign own_row     = BANK_PARITY == row_parity;
-    assign event_read  = (slot == SLOT_FIRST_READ) || ((slot == SLOT_SECOND_READ) && !own_row);
+    assign needed      = lane[1] || (BANK_WORD == word_parity);
+    assign event_read  = ((slot == SLOT_FIRST_READ) || ((slot == SLOT_SECOND_READ) && !own_row)) && needed;
     assign event_write = (slot == SLOT_WRITE) && own_row && (BANK_WORD == write_word_parity);
     assign busy        = event_read || event_write;
 
@@ -285,7 +311,18 @@ module ofp_tsmem (
                        ? 4'b0001 << write_lane
                        : 4'b0000;
 
-    assign scrub_read  = running && (scrub_state == SCRUB_READ) && !busy;
+    assign scrub_read  = running && (scrub_state == SCRUB_READ) && scrub_due && !busy;
+
+    // Hold a due scrub read until the bank is free
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scrub_due <= 1'b0;
+      end else if (!running) begin
+        scrub_due <= 1'b0;
+      end else begin
+        scrub_due <= scrub_tick || (scrub_due && !scrub_read);
+      end
+    end
     assign scrub_write = running && (scrub_state == SCRUB_WRITE) && (scrub_mask != 4'd0) && !busy;
 
     // Scrub one word at a time in the bank's idle cycles
@@ -380,8 +417,24 @@ module ofp_tsmem (
       .bist_write_data (bist_write_data)
     );
 
-    // Capture the read word at the macro, with nothing in between
-    always_ff @(posedge clk) begin
+    // Capture the read word at the macro, with nothing in between, in the cycle after a read alone:
+    // the macro's output changes only after a read, so the capture holds what it would load
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture <= 1'b0;
+      end else begin
+        capture <= (sram_enable && !sram_write) || bist_enable;
+      end
+    end
+
+    ofp_clkgate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       bank_data[bank] <= read_data[bank];
     end
   end

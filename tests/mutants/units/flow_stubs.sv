@@ -8,6 +8,7 @@ module ofp_flow_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -26,6 +27,7 @@ endmodule
 module ofp_tsmem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic [31:0] event_data,
   input  logic        credit,
