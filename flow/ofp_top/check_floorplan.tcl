@@ -383,10 +383,14 @@ proc scan_clock {inst} {
       }
     }
     if {$driver eq ""} break
-    set input [lindex [lmap iterm [$driver getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set iterm
-    }] 0]
+    # Follow a clock gate's clock pin, and the one input of a buffer or inverter
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [lindex [lmap iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set iterm
+      }] 0]
+    }
     set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
   }
   return ""

@@ -27,9 +27,14 @@ proc pin_net {block iterm} {
   return $net
 }
 
-# Name the clock port behind a flop's clock pin; the netlist has no buffer on the clocks yet
+# Name the clock port behind a flop's clock pin, through a clock gate where there is one; the netlist
+# has no buffer on the clocks yet
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
   if {[llength $ports] != 1} {
     error "scan: the clock of [$inst getName] comes from no port"
