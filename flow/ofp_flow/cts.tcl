@@ -21,6 +21,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Place the clock gates by their registers
+source [file join [file dirname [info script]] .. place_gates.tcl]
+
 # Take the SRAM clock pins off the clock, so that the tree balances the registers alone
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clock_pins {}

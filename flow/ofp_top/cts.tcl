@@ -20,6 +20,9 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
+# Place the clock gates by their registers
+source [file join [file dirname [info script]] .. place_gates.tcl]
+
 # Take the memories' clock pins off the clock, so that the tree balances the registers and the
 # partitions alone
 set clock_net [[$block findBTerm clk] getNet]

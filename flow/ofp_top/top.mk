@@ -147,7 +147,7 @@ ofp_top_BACKEND_DEPS := $(ofp_top_SDC) $(ofp_top_SCRIPTS) $(ofp_top_MACRO_LEFS) 
 ofp_top_MACRO_GDS    := $(BUILD)/ofp_flow/final.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
 
 # Clock tree, memory clock branch, and setup and hold repair
-$(ofp_top_OUT)/cts.sum: $(ofp_top_OUT)/place.odb $(ofp_top_BACKEND_DEPS) flow/ofp_top/cts.tcl FORCE
+$(ofp_top_OUT)/cts.sum: $(ofp_top_OUT)/place.odb $(ofp_top_BACKEND_DEPS) flow/ofp_top/cts.tcl flow/place_gates.tcl FORCE
 	$(checksum)
 
 $(ofp_top_OUT)/cts.odb $(ofp_top_OUT)/cts.def &: $(ofp_top_OUT)/cts.sum
