@@ -96,7 +96,7 @@ endef
 
 # Clock tree, routing and GDS of one level
 define backend_rules
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$($(1)_SDC) flow/$(1)/settings.tcl flow/$(1)/cts.tcl \
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$($(1)_SDC) flow/$(1)/settings.tcl flow/$(1)/cts.tcl flow/place_gates.tcl \
                        tools/tools.mk FORCE
 	$$(checksum)
 
@@ -179,9 +179,11 @@ $(eval $(call views_rules,ofp_flow))
 
 # Top level
 include flow/ofp_top/top.mk
+include flow/clock_report.mk
 include flow/handoff/handoff.mk
 include tests/checks.mk
 include tests/powerdown/powerdown.mk
+include tests/memory/memory.mk
 
 all: ofp_flow
 

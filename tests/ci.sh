@@ -77,9 +77,18 @@ short_lane() {
   check quiet_drain make bench-quiet-drain
   check quiet_drain_bound bash -c '! make bench-quiet-drain BENCH_QUIET_ARGS=+quiet_limit=16 \
     BENCH_QUIET_DIR=build/ci/quiet_drain_bound && grep -q "^BENCH FAIL quiet" build/ci/quiet_drain_bound/sim.log'
+
+  # Every scrub revisit within the specification's sweep, failing on a slower pace and on a scrub
+  # that zeroes an event's fresh stamp, and the stamp memory accesses of every event, failing on
+  # reads of both words whatever the lane
+  check scrub_sweep make bench-scrub
+  check scrub_sweep_slow make bench-scrub-slow
+  check memory_accesses make bench-accesses
+  check memory_accesses_old make bench-accesses-old
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
-  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound)
+  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow memory_accesses
+  memory_accesses_old)
 short_lane &
 
 wait
