@@ -83,11 +83,12 @@ short_lane() {
   # reads of both words whatever the lane
   check scrub_sweep make bench-scrub
   check scrub_sweep_slow make bench-scrub-slow
+  check scrub_race_old make bench-scrub-race-old
   check memory_accesses make bench-accesses
   check memory_accesses_old make bench-accesses-old
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
-  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow memory_accesses
+  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old memory_accesses
   memory_accesses_old)
 short_lane &
 

@@ -3,7 +3,9 @@
 # Both benches drive the flow partition alone, in the simulator, and read the four stamp banks inside
 # it. bench-scrub measures, for every word of every bank, the cycles between consecutive scrub reads
 # under the busiest bank schedule, at the smallest and the largest UNIT_CYCLES, and fails above the
-# 10,000 cycles of the interface specification ("Stamp scrub"). bench-accesses counts the reads and
+# 10,000 cycles of the interface specification ("Stamp scrub"). Its events race the scrub, and it
+# fails a scrub write that zeroes a lane which an event wrote to the word since the scrub's read, or
+# a run in which no scrub write was raced (design review, case 25). bench-accesses counts the reads and
 # writes of each event slot at the macro pins and fails unless every event takes 3 or 6 reads by the
 # lane of c-1 and one write, none when dropped ("Stamp memory accesses"). SCRUB_TSMEM and
 # ACCESS_TSMEM pick another stamp memory unit; the -slow and -old targets rebuild one from a patch in
@@ -42,8 +44,11 @@ bench-scrub-unit$(1): $$(SCRUB_TSMEM) $$(SCRUB_SOURCES)
 	@log=$$(SCRUB_DIR)/unit$(1).log; \
 	worst=$$$$(sed -n 's/^FIGURE scrub_worst_interval_cycles \([0-9][0-9]*\)$$$$/\1/p' $$$$log | tail -n 1); \
 	if [ -z "$$$$worst" ]; then echo "bench-scrub UNIT_CYCLES $(1): FAIL, no interval figure in $$$$log"; exit 1; fi; \
+	races=$$$$(sed -n 's/^FIGURE scrub_races \([0-9][0-9]*\)$$$$/\1/p' $$$$log | tail -n 1); \
+	if [ -z "$$$$races" ]; then echo "bench-scrub UNIT_CYCLES $(1): FAIL, no race figure in $$$$log"; exit 1; fi; \
 	echo "bench-scrub UNIT_CYCLES $(1): worst interval $$$$worst cycles, at most $(SCRUB_BOUND) allowed"; \
-	if [ "$$$$worst" -gt $(SCRUB_BOUND) ] || grep -q '^scrub sweep FAIL' $$$$log \
+	echo "bench-scrub UNIT_CYCLES $(1): $$$$races scrub writes raced by event writes to their word"; \
+	if [ "$$$$worst" -gt $(SCRUB_BOUND) ] || [ "$$$$races" -eq 0 ] || grep -q '^scrub sweep FAIL' $$$$log \
 	    || [ "$$$$(tail -n 1 $$$$log)" != 'scrub sweep: PASS' ]; then \
 	  echo "bench-scrub UNIT_CYCLES $(1): FAIL"; exit 1; fi; \
 	echo "bench-scrub UNIT_CYCLES $(1): PASS"
@@ -75,6 +80,31 @@ bench-scrub-slow: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_scrub_pace_11.patch $(S
 	  tail -5 $(SCRUB_SLOW)/make.log; exit 1; fi; \
 	echo "$$faults"
 	@echo "bench-scrub-slow: PASS, the bench fails on the unit paced at 11 cycles"
+
+# Scrub sweep on a unit whose scrub zeroes every lane that it found stale, also a lane that an event
+# wrote after the scrub's read, on which the bench must fail at every setting
+SCRUB_RACE_OLD := $(BUILD)/bench-scrub-race-old
+SCRUB_UNITS    := $(foreach setting,$(SCRUB_SETTINGS),$(word 1,$(subst :, ,$(setting))))
+
+bench-scrub-race-old: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_scrub_race.patch $(SCRUB_SOURCES)
+	@rm -rf $(SCRUB_RACE_OLD) && mkdir -p $(SCRUB_RACE_OLD)
+	cp rtl/ofp_tsmem.sv $(SCRUB_RACE_OLD)/ofp_tsmem.sv
+	cd $$(realpath $(SCRUB_RACE_OLD)) && patch --batch --fuzz=0 --no-backup-if-mismatch ofp_tsmem.sv \
+	  < $(CURDIR)/tests/cases/ofp_tsmem_scrub_race.patch
+	@echo "Scrub sweep on the unit without the scrub's guard: log in $(SCRUB_RACE_OLD)/make.log"
+	@if $(MAKE) --no-print-directory -k bench-scrub SCRUB_TSMEM=$(SCRUB_RACE_OLD)/ofp_tsmem.sv \
+	    SCRUB_DIR=$(SCRUB_RACE_OLD)/run > $(SCRUB_RACE_OLD)/make.log 2>&1; then \
+	  echo "bench-scrub-race-old: FAIL, the bench passed the unit without the scrub's guard"; exit 1; fi
+	@grep -E '^bench-scrub UNIT_CYCLES' $(SCRUB_RACE_OLD)/make.log || true
+	@for unit in $(SCRUB_UNITS); do \
+	  faults=$$(grep -h -E '^scrub sweep FAIL bank [0-9]+ word [0-9]+: scrub write zeroes lane [0-3], which an event' \
+	    $(SCRUB_RACE_OLD)/run/unit$$unit.log 2>/dev/null | head -n 2); \
+	  if [ -z "$$faults" ]; then \
+	    echo "bench-scrub-race-old: FAIL, the bench stopped at UNIT_CYCLES $$unit without reporting a zeroed event lane"; \
+	    tail -5 $(SCRUB_RACE_OLD)/make.log; exit 1; fi; \
+	  echo "$$faults"; \
+	done
+	@echo "bench-scrub-race-old: PASS, the bench fails on the unit without the scrub's guard"
 
 # Memory accesses of each event slot
 ACCESS_TSMEM   ?= rtl/ofp_tsmem.sv
@@ -109,4 +139,4 @@ bench-accesses-old: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_two_words.patch $(ACC
 	       tail -5 $(ACCESS_OLD)/make.log; exit 1; }
 	@echo "bench-accesses-old: PASS, the bench fails on the unit that reads two words a row"
 
-.PHONY: bench-scrub bench-scrub-slow bench-accesses bench-accesses-old
+.PHONY: bench-scrub bench-scrub-slow bench-scrub-race-old bench-accesses bench-accesses-old

@@ -2,19 +2,36 @@
 `timescale 1ns/1ps
 
 // The partition takes events under the busiest bank schedule: an event is offered every cycle, rows
-// alternate in parity, every column has c-1 in lane 2 or 3, and the stamp jumps by 50,000 with each
-// pass over the cells so that the stamps of the pass before are stale and the scrub writes. For every
-// word of every bank the bench measures the cycles between consecutive scrub reads and fails above
-// the interface specification's sweep of 10,000 cycles ("Stamp scrub"). +unit_cycles and
-// +stamp_shift set the configuration, +window_cycles the length of the measured run.
+// alternate in parity, every column has c-1 in lane 2 or 3, and each bank takes the write of every
+// fourth event. For every word of every bank the bench measures the cycles between consecutive scrub
+// reads and fails above the interface specification's sweep of 10,000 cycles ("Stamp scrub").
+//
+// The events also race the scrub (design review, case 25). Once the first slot and the first scrub
+// tick are seen, the bench knows when each event will write and which word the scrub holds in that
+// bank then, and aims it there. An event that writes 2 to 6 cycles after a tick writes lane 3 of that
+// tick's word, between the scrub's read and its write; the bank's next event writes lane 0 of the
+// same word once the scrub is done with it. The stamp jumps by 50,000 with each sweep of the scrub,
+// so at the next visit both lanes are stale, and the scrub must zero lane 0 and spare lane 3, which
+// an event writes again after the read. An event write can follow a scrub read by one cycle, or by
+// three or more, never by two: the bank that takes an event's write reads in the slot's first cycle.
+// A monitor at the macro pins collects, for each scrub visit, the lanes that events write to the
+// visited word after the scrub's read, fails a scrub write whose mask covers one of them, and checks
+// in the macro's memory after the visit that each such lane still holds the event's stamp. It fails
+// the run if no scrub write was raced, or if no event wrote a lane that was stale at the scrub's read.
+//
+// +unit_cycles and +stamp_shift set the configuration, +window_cycles the length of the measured run.
 module ofp_scrub_tb;
 
   localparam int BANKS          = 4;
   localparam int BANK_WORDS     = 960;
-  localparam int ROW_WORDS      = 80;
-  localparam int EVEN_CELLS     = 24 * ROW_WORDS;
-  localparam int ODD_CELLS      = 23 * ROW_WORDS;
-  localparam int PASS_EVENTS    = 2 * EVEN_CELLS;
+  localparam int ROW_PAIR_WORDS = 40;
+  localparam int LAST_ROW       = 46;
+  localparam int SLOT_CYCLES    = 3;
+  localparam int RACE_FIRST     = 2;
+  localparam int RACE_LAST      = 6;
+  localparam int RACE_LANE      = 3;
+  localparam int FOLLOW_LANE    = 0;
+  localparam logic [15:0] SCRUB_AGE = 16'd49152;
   localparam int SWEEP_BOUND    = 10000;
   localparam int CLEAR_LIMIT    = 5000;
   localparam int REPORT_LIMIT   = 20;
@@ -93,6 +110,8 @@ module ofp_scrub_tb;
   logic       macro_enable  [BANKS];
   logic       macro_write   [BANKS];
   logic [9:0] macro_address [BANKS];
+  logic [63:0] macro_mask   [BANKS];
+  logic [63:0] macro_data   [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_probe
     assign scrub_read[bank]    = dut.u_tsmem.g_bank[bank].scrub_read;
@@ -104,6 +123,8 @@ module ofp_scrub_tb;
     assign macro_enable[bank]  = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_MEN;
     assign macro_write[bank]   = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_WEN;
     assign macro_address[bank] = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_ADDR;
+    assign macro_mask[bank]    = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_BM;
+    assign macro_data[bank]    = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_DIN;
   end
 
   // Scrub states as the unit encodes them
@@ -137,45 +158,115 @@ module ofp_scrub_tb;
     repeat (6) @(posedge clk);
   endtask
 
-  // Event of a given place in the run. Even places take the even rows and odd places the odd rows,
-  // word by word. Each pass over the cells writes lane 3 or lane 0 of the word, the other one than
-  // the pass before, with a stamp 50,000 ahead, so the lane that the pass before wrote is stale.
-  function automatic logic [31:0] event_of(longint index);
-    longint      pass;
-    int          place;
-    int          position;
-    int          row;
-    int          word;
-    int          column;
-    logic [15:0] stamp;
-    pass  = index / PASS_EVENTS;
-    place = int'(index % PASS_EVENTS);
-    position  = place / 2;
-    if (place % 2 == 0) begin
-      row  = 2 * (position / ROW_WORDS);
-      word = position % ROW_WORDS;
-    end else begin
-      position = position % ODD_CELLS;
-      row  = 2 * (position / ROW_WORDS) + 1;
-      word = position % ROW_WORDS;
-    end
-    column = 4 * word + ((pass % 2 == 0) ? 3 : 0);
-    stamp  = FIRST_STAMP + 16'(pass * STAMP_JUMP);
-    if (stamp == 16'd0)
-      stamp = 16'd1;
-    return {(row != 0 && row != 46), 6'(row), 9'(column), stamp};
-  endfunction
-
-  // Offer an event every cycle while the run lasts
+  // Slot and tick references
   bit     offering;
   longint offered_index;
+  longint takes;
+  longint take_index;
+  longint take_cycle;
+  longint moved_slots;
+  longint first_tick;
+  longint last_tick;
+  longint tick_period;
+  longint tick_cycle;
+  longint tick_visit;
 
+  always @(negedge clk) begin
+    if (offering) begin
+      // Anchor the slots, again after a late one
+      if (dut.u_tsmem.event_take === 1'b1) begin
+        if (take_index < 0 || cycle != take_cycle + SLOT_CYCLES * (takes - take_index)) begin
+          if (take_index >= 0)
+            moved_slots++;
+          take_index = takes;
+          take_cycle = cycle;
+        end
+        takes++;
+      end
+      // Measure the tick period
+      if (dut.u_tsmem.scrub_tick === 1'b1) begin
+        if (first_tick < 0)
+          first_tick = cycle;
+        else if (tick_period < 0)
+          tick_period = cycle - first_tick;
+        last_tick = cycle;
+      end
+      // Tie the first tick to its word
+      if (scrub_read[0] === 1'b1 && tick_period > 0 && tick_visit < 0) begin
+        tick_cycle = last_tick;
+        tick_visit = longint'(macro_address[0]);
+      end
+    end
+  end
+
+  // Event at a bank word
+  function automatic logic [31:0] event_at(int bank, int address, int lane, logic [15:0] stamp);
+    int row;
+    int word;
+    row  = 2 * (address / ROW_PAIR_WORDS) + bank / 2;
+    word = 2 * (address % ROW_PAIR_WORDS) + bank % 2;
+    if (stamp == 16'd0)
+      stamp = 16'd1;
+    return {(row != 0 && row != LAST_ROW), 6'(row), 9'(4 * word + lane), stamp};
+  endfunction
+
+  // Word inside the rows
+  function automatic bit word_exists(int bank, int address);
+    return 2 * (address / ROW_PAIR_WORDS) + bank / 2 <= LAST_ROW;
+  endfunction
+
+  // Next event, aimed at the scrub once the references are known. Events alternate in row parity,
+  // and in word parity every second event, so event i writes bank 2 (i mod 2) + (i / 2) mod 2. Visits
+  // number a bank's scrub reads on from the word of the first measured one: a visit's word is its
+  // number modulo 960, and its sweep the number divided by 960.
+  longint follow_visit [BANKS];
+  longint aimed_events;
+
+  function automatic logic [31:0] next_event(longint index);
+    int          bank;
+    longint      write_cycle;
+    longint      ticks;
+    longint      phase;
+    longint      visit;
+    int          address;
+    logic [15:0] stamp;
+    bank = 2 * int'(index % 2) + int'((index / 2) % 2);
+    if (take_index < 0 || tick_visit < 0)
+      return event_at(bank, int'((index / BANKS) % (BANK_WORDS - ROW_PAIR_WORDS)), FOLLOW_LANE, FIRST_STAMP);
+    // Find the tick before the write
+    write_cycle = take_cycle + SLOT_CYCLES * (index - take_index) + SLOT_CYCLES;
+    ticks = (write_cycle - tick_cycle) / tick_period;
+    phase = write_cycle - tick_cycle - ticks * tick_period;
+    visit = tick_visit + ticks;
+    stamp = FIRST_STAMP + 16'((visit / BANK_WORDS) * STAMP_JUMP);
+    aimed_events++;
+    // Race the scrub's write with lane 3
+    if (phase >= RACE_FIRST && phase <= RACE_LAST && word_exists(bank, int'(visit % BANK_WORDS))) begin
+      follow_visit[bank] = visit;
+      return event_at(bank, int'(visit % BANK_WORDS), RACE_LANE, stamp);
+    end
+    // Follow the bank's raced word with lane 0, else a word the scrub has read
+    if (follow_visit[bank] >= 0) begin
+      address = int'(follow_visit[bank] % BANK_WORDS);
+      follow_visit[bank] = -1;
+    end else begin
+      address = int'(((phase > RACE_LAST) ? visit : visit + BANK_WORDS - 1) % BANK_WORDS);
+    end
+    if (!word_exists(bank, address))
+      address = address - ROW_PAIR_WORDS;
+    return event_at(bank, address, FOLLOW_LANE, stamp);
+  endfunction
+
+  // Offer an event every cycle while the run lasts, each held until taken
   always @(posedge clk) begin
     if (offering) begin
-      if (in_valid && in_ready)
+      if (in_valid && in_ready) begin
         offered_index = offered_index + 1;
+        in_data <= next_event(offered_index);
+      end else if (!in_valid) begin
+        in_data <= next_event(offered_index);
+      end
       in_valid <= 1'b1;
-      in_data  <= event_of(offered_index);
     end else begin
       in_valid <= 1'b0;
     end
@@ -270,14 +361,134 @@ module ofp_scrub_tb;
     end
   end
 
+  // Race between the scrub and event writes, bank by bank. A visit runs from the scrub's read of a
+  // word until the scrub is back at its read step, after its write or without one. Event writes are
+  // the writes at the macro pins other than the scrub's own.
+  longint races;
+  longint stale_races;
+  longint stale_lane_writes;
+  longint spared_visits;
+  longint raced_visits;
+  longint checked_lanes;
+
+  // Stale lanes of a word
+  function automatic logic [3:0] stale_lanes(logic [63:0] word, logic [15:0] estimate);
+    logic [3:0] stale;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] stamp;
+      stamp = word[16 * lane +: 16];
+      stale[lane] = (stamp != 16'd0) && (16'(estimate - stamp) > SCRUB_AGE);
+    end
+    return stale;
+  endfunction
+
+  // Lanes of a bit mask
+  function automatic logic [3:0] mask_lanes(logic [63:0] mask);
+    logic [3:0] lanes;
+    for (int lane = 0; lane < 4; lane++)
+      lanes[lane] = |mask[16 * lane +: 16];
+    return lanes;
+  endfunction
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_race
+    bit          open;
+    int          word;
+    longint      read_cycle;
+    logic [3:0]  stale;
+    logic [3:0]  written;
+    bit          scrubbed;
+    logic [15:0] stamp       [4];
+    longint      write_cycle [4];
+    logic [63:0] addressed_word;
+    logic [63:0] visited_word;
+
+    // Memory words at the address pins and at the visited word
+    assign addressed_word =
+      dut.u_tsmem.g_bank[bank].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[macro_address[bank]];
+    assign visited_word =
+      dut.u_tsmem.g_bank[bank].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+
+    initial open = 0;
+
+    always @(negedge clk) begin
+      if (measuring) begin
+        // Check the event stamps after the visit
+        if (open && scrub_state[bank] == SCRUB_READ_STATE) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (written[lane]) begin
+              checked_lanes++;
+              if (visited_word[16 * lane +: 16] !== stamp[lane])
+                fail($sformatf("bank %0d word %0d: lane %0d holds %0d after the scrub's visit, not the %s",
+                               bank, word, lane, visited_word[16 * lane +: 16],
+                               $sformatf("stamp %0d that an event wrote at cycle %0d", stamp[lane],
+                                         write_cycle[lane])));
+            end
+          end
+          if (written != 4'd0) begin
+            raced_visits++;
+            if (!scrubbed)
+              spared_visits++;
+          end
+          open = 0;
+        end
+        // Open a visit at the scrub's read
+        if (scrub_read[bank] === 1'b1 && !$isunknown(macro_address[bank])) begin
+          open       = 1;
+          word       = int'(macro_address[bank]);
+          read_cycle = cycle;
+          written    = 4'd0;
+          scrubbed   = 0;
+          stale      = stale_lanes(addressed_word, dut.u_tsmem.estimate);
+        end else if (open && macro_enable[bank] === 1'b1 && macro_write[bank] === 1'b1
+                     && scrub_write[bank] !== 1'b1 && macro_address[bank] === 10'(word)) begin
+          // Collect the lanes an event writes
+          logic [3:0] lanes;
+          lanes = mask_lanes(macro_mask[bank]);
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lanes[lane]) begin
+              written[lane]     = 1'b1;
+              stamp[lane]       = macro_data[bank][16 * lane +: 16];
+              write_cycle[lane] = cycle;
+              if (stale[lane])
+                stale_lane_writes++;
+            end
+          end
+        end
+        // Check the scrub's write against them
+        if (open && scrub_write[bank] === 1'b1) begin
+          logic [3:0] zeroed;
+          zeroed   = mask_lanes(macro_mask[bank]);
+          scrubbed = 1;
+          if (macro_address[bank] !== 10'(word))
+            fail($sformatf("bank %0d: scrub write at word %0d, after its read of word %0d at cycle %0d", bank,
+                           macro_address[bank], word, read_cycle));
+          if (written != 4'd0) begin
+            races++;
+            if ((written & stale) != 4'd0)
+              stale_races++;
+          end
+          for (int lane = 0; lane < 4; lane++) begin
+            if (zeroed[lane] && written[lane])
+              fail($sformatf("bank %0d word %0d: scrub write zeroes lane %0d, which an event wrote at %s", bank,
+                             word, lane, $sformatf("cycle %0d after the scrub's read at cycle %0d",
+                                                   write_cycle[lane], read_cycle)));
+            if (zeroed[lane] && macro_data[bank][16 * lane +: 16] !== 16'd0)
+              fail($sformatf("bank %0d word %0d: scrub write puts %0d into lane %0d, not zero", bank, word,
+                             macro_data[bank][16 * lane +: 16], lane));
+          end
+        end
+      end
+    end
+  end
+
   // Report progress
   longint window_start;
 
   always @(negedge clk) begin
     if (measuring && cycle > window_start && (cycle - window_start) % PROGRESS_STEP == 0)
-      $display("scrub sweep: %0d cycles, %0d slots, %0d scrub reads, %0d scrub writes, worst interval %s",
-               cycle - window_start, slots, scrub_reads, scrub_writes,
-               (worst_interval < 0) ? "none yet" : $sformatf("%0d", worst_interval));
+      $display("scrub sweep: %0d cycles, %0d slots, %0d scrub reads, %0d scrub writes, %0d raced, %s",
+               cycle - window_start, slots, scrub_reads, scrub_writes, races,
+               (worst_interval < 0) ? "no interval yet" : $sformatf("worst interval %0d", worst_interval));
   end
 
   // Check every word at the end of the run
@@ -330,6 +541,22 @@ module ofp_scrub_tb;
     cfg_data = 1'b0;
     offering = 0;
     offered_index = 0;
+    takes = 0;
+    take_index = -1;
+    take_cycle = -1;
+    moved_slots = 0;
+    first_tick = -1;
+    last_tick = -1;
+    tick_period = -1;
+    tick_cycle = -1;
+    tick_visit = -1;
+    aimed_events = 0;
+    races = 0;
+    stale_races = 0;
+    stale_lane_writes = 0;
+    spared_visits = 0;
+    raced_visits = 0;
+    checked_lanes = 0;
     measuring = 0;
     worst_interval = -1;
     worst_bank = -1;
@@ -348,6 +575,7 @@ module ofp_scrub_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       read_wait[bank] = 0;
       event_run[bank] = 0;
+      follow_visit[bank] = -1;
       for (int word = 0; word < BANK_WORDS; word++) begin
         visits[bank][word] = 0;
         last_visit[bank][word] = 0;
@@ -413,6 +641,20 @@ module ofp_scrub_tb;
       fail("the scrub wrote no stale stamp");
     if (waited_writes == 0 || waited_reads == 0)
       fail("no scrub read or write waited for a busy bank");
+
+    // Check that events raced the scrub
+    $display("scrub sweep: %0d events aimed at the scrub, %0d slots later than expected", aimed_events,
+             moved_slots);
+    $display("scrub sweep: %0d visits with event writes to the scrub's word, %0d of them without a scrub %s",
+             raced_visits, spared_visits, $sformatf("write; %0d event stamps checked in memory after the visit",
+                                                   checked_lanes));
+    $display("scrub sweep: %0d event writes to a lane stale at the scrub's read; %0d raced scrub writes, %s",
+             stale_lane_writes, races, $sformatf("%0d of them with an event on a stale lane", stale_races));
+    $display("FIGURE scrub_races %0d", races);
+    if (races == 0)
+      fail("no scrub write was raced by an event write to its word");
+    if (stale_lane_writes == 0)
+      fail("no event wrote a lane that was stale at the scrub's read: the guard went untested");
 
     // Report the figure and the verdict
     if (intervals == 0) begin
