@@ -566,8 +566,10 @@ Test
 Every flop is a scan flop. ``ofp_flow`` has two chains on ``scan_in[1:0]`` and
 ``scan_out[1:0]``. The top has four chains, three on ``clk`` and one on
 ``ring_clk``, and carries chains 4 + 2k and 5 + 2k of ``u_flow``\ k. Shift
-runs at 25 MHz with the domain on. Clock gates are ``sg13g2_slgcp_1``,
-enabled in test by ``scan_mode``. No chain ends on a synchronizer's first
+runs at 25 MHz with the domain on. Clock gates are ``sg13g2_slgcp_1``.
+The partition clock gates in the top are enabled in test by ``scan_mode``,
+and the register clock gates of release 2.1 by ``scan_en``, so that shift
+clocks every register and capture runs each gate's enable logic. No chain ends on a synchronizer's first
 stage. Memory test is started and read through ring registers, with one
 controller in each partition and one in the top.
 
