@@ -182,6 +182,7 @@ include flow/ofp_top/top.mk
 include flow/clock_report.mk
 include flow/handoff/handoff.mk
 include tests/checks.mk
+include tests/gates/gates.mk
 include tests/powerdown/powerdown.mk
 include tests/memory/memory.mk
 
@@ -203,7 +204,9 @@ signoff: layouts
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	done
 	$(MAKE) -j 3 netlist-checks ofp_top-powerdown ofp_top-powerdown-cases ofp_flow-check ofp_top-check handoff \
-	  bench-faults bench-partition-pins bench-quiet-drain bench-latency-jump bench-slice bench-slice-old
+	  bench-faults bench-partition-pins bench-quiet-drain bench-latency-jump bench-slice bench-slice-old \
+	  bench-scrub bench-scrub-slow bench-scrub-race-old bench-accesses bench-accesses-old \
+	  ofp_flow-gates ofp_flow-gates-bad ofp_top-gates ofp_top-gates-bad
 	$(MAKE) ofp_top-utilization
 	@for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 $(BUILD)/signoff/$$level.log); echo "$$level: $$verdict"; \

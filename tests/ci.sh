@@ -86,10 +86,15 @@ short_lane() {
   check scrub_race_old make bench-scrub-race-old
   check memory_accesses make bench-accesses
   check memory_accesses_old make bench-accesses-old
+
+  # The partition's gated register groups hold with their enables low and shift with their gates
+  # open, on the placed netlist, and the check fails with an enable forced high or a test enable low
+  check gates make ofp_flow-gates ofp_flow_GATES_NETLIST=build/ofp_flow/place.v
+  check gates_bad make ofp_flow-gates-bad ofp_flow_GATES_NETLIST=build/ofp_flow/place.v
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
   slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old memory_accesses
-  memory_accesses_old)
+  memory_accesses_old gates gates_bad)
 short_lane &
 
 wait
