@@ -84,6 +84,7 @@ short_lane() {
   check scrub_sweep make bench-scrub
   check scrub_sweep_slow make bench-scrub-slow
   check scrub_race_old make bench-scrub-race-old
+  check scrub_mutant_105 make bench-scrub-mutant-105
   check memory_accesses make bench-accesses
   check memory_accesses_old make bench-accesses-old
 
@@ -93,7 +94,7 @@ short_lane() {
   check gates_bad make ofp_flow-gates-bad ofp_flow_GATES_NETLIST=build/ofp_flow/place.v
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
-  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old memory_accesses
+  slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old scrub_mutant_105 memory_accesses
   memory_accesses_old gates gates_bad)
 short_lane &
 

@@ -81,6 +81,27 @@ bench-scrub-slow: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_scrub_pace_11.patch $(S
 	echo "$$faults"
 	@echo "bench-scrub-slow: PASS, the bench fails on the unit paced at 11 cycles"
 
+# Scrub sweep on top mutant 105 of the control draw, which drops a due read whose bank is busy; the
+# sign-off bench cannot see a late scrub, so this bench is the mutant's failing test
+SCRUB_MUTANT := $(BUILD)/bench-scrub-mutant-105
+
+bench-scrub-mutant-105: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_mutant_105.patch $(SCRUB_SOURCES)
+	@rm -rf $(SCRUB_MUTANT) && mkdir -p $(SCRUB_MUTANT)
+	cp rtl/ofp_tsmem.sv $(SCRUB_MUTANT)/ofp_tsmem.sv
+	cd $$(realpath $(SCRUB_MUTANT)) && patch --batch --fuzz=0 --no-backup-if-mismatch ofp_tsmem.sv \
+	  < $(CURDIR)/tests/cases/ofp_tsmem_mutant_105.patch
+	@echo "Scrub sweep on top mutant 105: log in $(SCRUB_MUTANT)/make.log"
+	@if $(MAKE) --no-print-directory -k bench-scrub SCRUB_TSMEM=$(SCRUB_MUTANT)/ofp_tsmem.sv \
+	    SCRUB_DIR=$(SCRUB_MUTANT)/run > $(SCRUB_MUTANT)/make.log 2>&1; then \
+	  echo "bench-scrub-mutant-105: FAIL, the bench passed the mutant"; exit 1; fi
+	@grep -E '^bench-scrub UNIT_CYCLES' $(SCRUB_MUTANT)/make.log || true
+	@faults=$$(grep -h -E '^scrub sweep FAIL bank [0-9]+ word [0-9]+: (visited again after|not visited again)' \
+	  $(SCRUB_MUTANT)/run/unit*.log | head -n 3); \
+	if [ -z "$$faults" ]; then echo "bench-scrub-mutant-105: FAIL, the bench stopped without reporting a word over the bound"; \
+	  tail -5 $(SCRUB_MUTANT)/make.log; exit 1; fi; \
+	echo "$$faults"
+	@echo "bench-scrub-mutant-105: PASS, the bench fails on the mutant"
+
 # Scrub sweep on a unit whose scrub zeroes every lane that it found stale, also a lane that an event
 # wrote after the scrub's read, on which the bench must fail at every setting
 SCRUB_RACE_OLD := $(BUILD)/bench-scrub-race-old
@@ -139,4 +160,4 @@ bench-accesses-old: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_two_words.patch $(ACC
 	       tail -5 $(ACCESS_OLD)/make.log; exit 1; }
 	@echo "bench-accesses-old: PASS, the bench fails on the unit that reads two words a row"
 
-.PHONY: bench-scrub bench-scrub-slow bench-scrub-race-old bench-accesses bench-accesses-old
+.PHONY: bench-scrub bench-scrub-slow bench-scrub-mutant-105 bench-scrub-race-old bench-accesses bench-accesses-old
