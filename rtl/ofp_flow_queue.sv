@@ -24,9 +24,11 @@ module ofp_flow_queue #(
   logic [POINTER_WIDTH:0]   count;
   logic [POINTER_WIDTH:0]   count_next;
 
-  // Store entries, each on a clock gated by its own write
+  // Store entries, each on a clock gated by its own write. Each entry is a register of its own, since
+  // an array written on several clocks reads as a memory.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     ofp_clkgate u_gate (
       .clk         (clk),
@@ -36,8 +38,10 @@ module ofp_flow_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= push_data;
+      value <= push_data;
     end
+
+    assign entries[entry] = value;
   end
 
   // Move pointers
