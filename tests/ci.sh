@@ -87,6 +87,7 @@ short_lane() {
   check scrub_mutant_105 make bench-scrub-mutant-105
   check memory_accesses make bench-accesses
   check memory_accesses_old make bench-accesses-old
+  check accesses_mutant_100 make bench-accesses-mutant-100
 
   # The partition's gated register groups hold with their enables low and shift with their gates
   # open, on the placed netlist, and the check fails with an enable forced high or a test enable low
@@ -95,7 +96,7 @@ short_lane() {
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
   slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old scrub_mutant_105 memory_accesses
-  memory_accesses_old gates gates_bad)
+  memory_accesses_old accesses_mutant_100 gates gates_bad)
 short_lane &
 
 wait

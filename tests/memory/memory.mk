@@ -7,7 +7,8 @@
 # fails a scrub write that zeroes a lane which an event wrote to the word since the scrub's read, or
 # a run in which no scrub write was raced (design review, case 25). bench-accesses counts the reads and
 # writes of each event slot at the macro pins and fails unless every event takes 3 or 6 reads by the
-# lane of c-1 and one write, none when dropped ("Stamp memory accesses"). SCRUB_TSMEM and
+# lane of c-1 and one write, none when dropped, and that each bank's scrub reads keep to one every 10
+# cycles ("Stamp memory accesses"). SCRUB_TSMEM and
 # ACCESS_TSMEM pick another stamp memory unit; the -slow and -old targets rebuild one from a patch in
 # tests/cases and pass only when the bench fails on it with a reported fault.
 
@@ -160,4 +161,29 @@ bench-accesses-old: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_two_words.patch $(ACC
 	       tail -5 $(ACCESS_OLD)/make.log; exit 1; }
 	@echo "bench-accesses-old: PASS, the bench fails on the unit that reads two words a row"
 
-.PHONY: bench-scrub bench-scrub-slow bench-scrub-mutant-105 bench-scrub-race-old bench-accesses bench-accesses-old
+# Memory accesses on partition mutant 100 of the control draw, whose inverted scrub tick reads each bank
+# far more often than once every 10 cycles; no outcome shows it, so this bench is the mutant's failing test
+ACCESS_MUTANT := $(BUILD)/bench-accesses-mutant-100
+
+bench-accesses-mutant-100: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_mutant_100.patch $(ACCESS_SOURCES)
+	@rm -rf $(ACCESS_MUTANT) && mkdir -p $(ACCESS_MUTANT)
+	cp rtl/ofp_tsmem.sv $(ACCESS_MUTANT)/ofp_tsmem.sv
+	cd $$(realpath $(ACCESS_MUTANT)) && patch --batch --fuzz=0 --no-backup-if-mismatch ofp_tsmem.sv \
+	  < $(CURDIR)/tests/cases/ofp_tsmem_mutant_100.patch
+	@echo "Memory accesses on partition mutant 100: log in $(ACCESS_MUTANT)/make.log"
+	@if $(MAKE) --no-print-directory bench-accesses ACCESS_TSMEM=$(ACCESS_MUTANT)/ofp_tsmem.sv \
+	    ACCESS_DIR=$(ACCESS_MUTANT)/run > $(ACCESS_MUTANT)/make.log 2>&1; then \
+	  echo "bench-accesses-mutant-100: FAIL, the bench passed the mutant"; exit 1; fi
+	@grep -E '^memory accesses: scrub rate' $(ACCESS_MUTANT)/run/sim.log || true
+	@rate=$$(grep -E '^memory accesses FAIL bank [0-9]+: [0-9]+ scrub reads in [0-9]+ cycles accepting events' \
+	  $(ACCESS_MUTANT)/run/sim.log | head -n 4); \
+	closest=$$(grep -E '^memory accesses FAIL bank [0-9]+: scrub reads [0-9]+ cycles apart' \
+	  $(ACCESS_MUTANT)/run/sim.log | head -n 4); \
+	if [ -z "$$rate" ] || [ -z "$$closest" ]; then \
+	  echo "bench-accesses-mutant-100: FAIL, the bench stopped without reporting the scrub's rate and spacing"; \
+	  tail -5 $(ACCESS_MUTANT)/make.log; exit 1; fi; \
+	echo "$$rate"; echo "$$closest"
+	@echo "bench-accesses-mutant-100: PASS, the bench fails on the mutant"
+
+.PHONY: bench-scrub bench-scrub-slow bench-scrub-mutant-105 bench-scrub-race-old bench-accesses bench-accesses-old \
+        bench-accesses-mutant-100

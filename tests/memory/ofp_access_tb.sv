@@ -7,8 +7,10 @@
 // scrub's accesses apart by its strobes. Every event must take 3 reads when (c-1) mod 4 is 0 or 1 and
 // 6 otherwise, column 0 counting as lane 3, and one masked write of its own lane, none when the
 // refractory check drops it (interface specification, "Stamp memory accesses"). The read words must
-// include those of columns c-1 to c+1 in rows r-1 to r+1 that exist. +random_events sets the length
-// of the random part.
+// include those of columns c-1 to c+1 in rows r-1 to r+1 that exist. The scrub may add one read a bank
+// every 10 cycles while the partition accepts events: no bank may take more than cycles / 10 + 1 scrub
+// reads in those cycles, and a due read waits at most three cycles, so no two scrub reads of a bank may
+// come fewer than 7 cycles apart. +random_events sets the length of the random part.
 module ofp_access_tb;
 
   localparam int BANKS        = 4;
@@ -19,6 +21,8 @@ module ofp_access_tb;
   localparam int DRAIN_LIMIT  = 5000;
   localparam int REPORT_LIMIT = 30;
   localparam int PROGRESS_STEP = 1000;
+  localparam int SCRUB_PACE    = 10;
+  localparam int SCRUB_CLOSEST = 7;
   localparam int DIRECTED_COLUMNS [10] = '{0, 1, 2, 3, 4, 5, 6, 7, 318, 319};
   localparam int DIRECTED_ROWS    [6]  = '{0, 1, 2, 3, 45, 46};
 
@@ -236,6 +240,11 @@ module ofp_access_tb;
   longint      counted_cycles;
   longint      results;
   int          owned_taken;
+  longint      accepting_cycles;
+  longint      bank_scrub_reads  [BANKS];
+  longint      last_scrub_read   [BANKS];
+  longint      closest_scrub     [BANKS];
+  longint      close_scrub_reads [BANKS];
 
   function automatic int bank_of(int row, int word);
     return 2 * (row % 2) + (word % 2);
@@ -329,19 +338,48 @@ module ofp_access_tb;
     end
   endfunction
 
+  // Note a bank's scrub read in a cycle that accepts events, and check its distance to the one before
+  function automatic void note_scrub_read(int bank);
+    longint apart;
+    if (dut.u_tsmem.accepting !== 1'b1)
+      return;
+    bank_scrub_reads[bank]++;
+    if (last_scrub_read[bank] >= 0) begin
+      apart = counted_cycles - last_scrub_read[bank];
+      if (closest_scrub[bank] < 0 || apart < closest_scrub[bank])
+        closest_scrub[bank] = apart;
+      if (apart < SCRUB_CLOSEST) begin
+        close_scrub_reads[bank]++;
+        if (close_scrub_reads[bank] == 1)
+          fail($sformatf("bank %0d: scrub reads %0d cycles apart, %0d at the closest allowed", bank, apart,
+                         SCRUB_CLOSEST));
+      end
+    end
+    last_scrub_read[bank] = counted_cycles;
+  endfunction
+
   // Count each cycle's accesses after the clear, then follow the slots
   always @(negedge clk) begin
     if (counting) begin
       counted_cycles++;
+      // Count the cycles that accept events; a pause starts the scrub's intervals afresh
+      if (dut.u_tsmem.accepting === 1'b1) begin
+        accepting_cycles++;
+      end else begin
+        for (int bank = 0; bank < BANKS; bank++)
+          last_scrub_read[bank] = -1;
+      end
       for (int bank = 0; bank < BANKS; bank++) begin
         if (macro_test[bank] !== 1'b0)
           fail($sformatf("bank %0d: memory test enable not low", bank));
         if (macro_enable[bank] === 1'b1) begin
           if (scrub_read[bank] === 1'b1 || scrub_write[bank] === 1'b1) begin
-            if (macro_write[bank] === 1'b1)
+            if (macro_write[bank] === 1'b1) begin
               scrub_writes++;
-            else
+            end else begin
               scrub_reads++;
+              note_scrub_read(bank);
+            end
           end else if (slot_left > 0) begin
             if (macro_write[bank] === 1'b1) begin
               slot.writes++;
@@ -443,6 +481,27 @@ module ofp_access_tb;
              scrub_writes, counted_cycles);
   endtask
 
+  // Check each bank's scrub reads against the rate of one every SCRUB_PACE cycles
+  task automatic check_scrub_rate();
+    longint allowed;
+    allowed = accepting_cycles / SCRUB_PACE + 1;
+    $display("memory accesses: scrub rate, %0d cycles accepting events, at most %0d reads a bank allowed",
+             accepting_cycles, allowed);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      string closest;
+      closest = (closest_scrub[bank] < 0) ? "no interval"
+                                          : $sformatf("closest %0d cycles apart", closest_scrub[bank]);
+      $display("memory accesses: scrub rate, bank %0d: %0d reads, %s, %0d intervals under %0d", bank,
+               bank_scrub_reads[bank], closest, close_scrub_reads[bank], SCRUB_CLOSEST);
+      if (bank_scrub_reads[bank] > allowed)
+        fail($sformatf("bank %0d: %0d scrub reads in %0d cycles accepting events, at most %0d allowed", bank,
+                       bank_scrub_reads[bank], accepting_cycles, allowed));
+      if (bank_scrub_reads[bank] < 2)
+        fail($sformatf("bank %0d: %0d scrub reads while accepting events, no interval measured", bank,
+                       bank_scrub_reads[bank]));
+    end
+  endtask
+
   // Run
   initial begin
     logic [79:0] frame;
@@ -463,6 +522,13 @@ module ofp_access_tb;
     scrub_writes = 0;
     counted_cycles = 0;
     results = 0;
+    accepting_cycles = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_scrub_reads[bank]  = 0;
+      last_scrub_read[bank]   = -1;
+      closest_scrub[bank]     = -1;
+      close_scrub_reads[bank] = 0;
+    end
     for (int row = 0; row < ROWS; row++)
       for (int column = 0; column < COLUMNS; column++)
         stamps[row][column] = 16'd0;
@@ -533,6 +599,7 @@ module ofp_access_tb;
       fail($sformatf("%0d scrub writes, though no stamp grew stale", scrub_writes));
 
     summary();
+    check_scrub_rate();
     $display("memory accesses: %0d events taken, %0d owned, %0d results", taken, owned_taken, results);
     if (errors == 0)
       $display("memory accesses: PASS");
