@@ -138,6 +138,10 @@ proc clock_loads {net} {
         lappend macros $inst
         continue
       }
+      # Skip the router's antenna diodes, which load a clock net and pass nothing on
+      if {[string match sg13g2_antennanp* $master]} {
+        continue
+      }
       if {$depth >= $::depth_limit || ![passes_through $master]} {
         lappend others "[plain [$inst getName]] ($master) pin $pin"
         continue
