@@ -38,12 +38,40 @@ foreach port [get_ports {scan_out[*]}] {
       -net_name scan_out_net$index
   }
 }
+
 global_placement -density $place_density -timing_driven -incremental
 detailed_placement
 
 # Repair slew, capacitance and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Buffer any data input whose buffer the repairs took out (tn_tready in release 2.1), so that every
+# port other than the clocks and the test controls meets a buffer first, and keep that buffer
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name in {clk ring_clk scan_en scan_mode}} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set plain 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set plain 1
+    }
+  }
+  if {$plain} {
+    set label [regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_name $net] -buffer_name input_buffer_$label \
+      -net_name input_net_$label
+    set_dont_touch [get_cells input_buffer_$label]
+    puts "place: input buffer added on $name"
+  }
+}
 detailed_placement
 
 # Report timing at the slow corner
