@@ -2,18 +2,18 @@ name,figure,value
 ofp_flow,bench_latency_cycles,29
 ofp_flow,bench_latency_jump_cycles,32
 ofp_flow,bench_mevents_per_s,100
-ofp_flow,cell_area_um2,406616
+ofp_flow,cell_area_um2,398430
 ofp_flow,core_area_um2,1.90619e+06
 ofp_flow,die_area_um2,1.92081e+06
 ofp_flow,excepted_endpoints,0
 ofp_flow,exceptions,4
-ofp_flow,hold_slack_ns,0.127059
+ofp_flow,hold_slack_ns,0.109572
 ofp_flow,period_ns,10
-ofp_flow,power_mw,38.5956
-ofp_flow,setup_slack_ns,1.63959
-ofp_flow,synth_cells,25210
-ofp_flow,timed_endpoints,13074
-ofp_flow,wire_length_um,1.36513e+06
+ofp_flow,power_mw,28.9049
+ofp_flow,setup_slack_ns,1.27878
+ofp_flow,synth_cells,24098
+ofp_flow,timed_endpoints,13186
+ofp_flow,wire_length_um,1.31676e+06
 ofp_top,bench_latency_cycles,29
 ofp_top,bench_latency_jump_cycles,32
 ofp_top,bench_mevents_per_s,100
