@@ -747,7 +747,8 @@ needs 769,940 um2 free for cells, which gives the height above at the fixed
 width. Routed, the cells take 406,616 um2 (run 023) of the 759,131 um2 that
 the core leaves free beside the SRAMs and halos, which is 53.6%, against 51.3%
 at placement. The outline holds because the clock tree and repair grew the
-cells by 6.6% instead of 5%.
+cells by 6.6% instead of 5%. Release 2.1's clock gates take the partition to
+50.4% at placement (390,165 um2 on 773,755 um2, run 052).
 
 Top. The outline follows from the partition and not from the top's own
 utilization: the width is 3 w + 2 c + 2 e and the height half of it, with the
@@ -755,8 +756,9 @@ notch a third wide and half high (see Floorplan). The north-middle cell
 offers 1,412,302 um2 of rows. At the frozen RTL the top's cells filled 37.3%
 of them at placement (run 020 and its rebuild) and 38.1% routed (538,349
 um2, run 024). With the router's buffers they filled 51.3% at placement
-(723,944 um2, commit ``b796494``), and with the slice unit of release 2.0
-they fill 52.4% (739,506 um2, run 049). The L's die
+(723,944 um2, commit ``b796494``), with the slice unit of release 2.0
+they fill 52.4% (739,506 um2, run 049), and with the clock gates of release
+2.1 52.3% (739,103 um2, run 052). The L's die
 area is its bounding box less the notch of 1673.28 x 1254.96 um.
 
 Slice index of a jump
@@ -1301,3 +1303,12 @@ Expected result. Partition: 38.60 - 4.0 - 2.9 - 1.7 - 0.8, about 29 mW.
 Top: four partitions at about 29 mW and its own logic less 0.7 mW, about
 157 mW. Both goals would be met without the top's gates; those are the top's
 own largest share taken as far as its band allows.
+
+Measured (run 052). The partition draws 28.90 mW, its memories 14.99 mW
+(6.49 mW less, against 6.9 expected) and its registers 8.65 mW (2.39 mW
+less, against 2.5 expected). The top draws 157.01 mW, its own logic
+41.39 mW. Utilization at placement is 50.4% in the partition and 52.3% in
+the top. The gates moved the clock insertion delay of the partition's
+registers from 0.97 to 1.40 ns at the slow corner and the top's from 1.82 to
+2.11 ns, and the partition's setup slack from 1.640 to 1.279 ns, on the same
+carry chain of ``u_normflow``.

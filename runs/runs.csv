@@ -49,3 +49,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 048,2026-12-24,ofp_top ofp_flow ofp_top_eco,make signoff,0.374,0.000,0.095,0,0,110603,761261,bench park run adds a partition load under a full router buffer of boundary copies; make bench-quiet-drain: router busy 16 cycles into the 128-cycle quiet time; spec states the values of an event in flight across a load; top mutant 109 decided (c) at its unit, and in the bench it makes ev_ready rise 16 cycles sooner after the load with every tensor unchanged; seed-2 mutant 14 proved (b) under AXI4-Stream by k-induction with invariants; proofs 19 passed 2 undecided; make signoff at 3042dd0 in the project build: SIGNOFF PASS ofp_flow (30) ofp_top (31) ofp_top_eco (32) with figures identical to run 047
 049,2026-12-24,ofp_top,top implemented from the merged sources,1.059,0.000,0.103,6,0,108343,758388,slice change in rtl/ and tb/ from the lock; top from synthesis to GDS with unchanged flow scripts; utilization at placement 52.4% (within 54+-2) so ofp_top_utilization leaves pending; jump latency 32 meets the new goal; sign-off passed all but levels (stale partition report) and record (then recorded); project checks pass; bench-long 0 of 1000000 refused; mutant survivors unchanged (control draws renumbered 99/109->100/110 and seed-2 105->103); global route 6 tracks over on 5 edges and 0 router violations
 050,2026-12-24,ofp_top ofp_flow,make signoff,1.059,0.000,0.103,6,0,108343,758388,make signoff from a clean clone of e0e0c5b in 162 minutes beside other jobs: SIGNOFF PASS ofp_flow (30) and ofp_top (31 incl. levels goals record) with nothing pending; every project check passes; partition DEF equal to release 1.0; top DEF equal to run 049; --record runs left runs/signoff.csv unchanged; release 2.0
+051,2026-12-24,ofp_top ofp_flow,power breakdown,,,,,,,,release 2.0's power by group and unit from sign-off's instance table of run 050: partition 38.60 mW (memories 21.48 registers 11.04 clock 3.84 other 2.24); top's own 41.81 mW (registers 28.43 clock 10.44 other 1.99 memories 0.94); scrub about 0.21 reads a bank-cycle
+052,2026-12-25,ofp_top ofp_flow,release 2.1 implemented and signed off,1.312,0.000,0.102,5,0,35253,756833,paced scrub; reads of the needed words; clock gates (20 a partition; 9 in the top) placed on their registers; power 28.90 mW partition and 157.01 mW top against 32.8 and 166.8; utilization at placement 50.4% and 52.3%; partition setup 1.279 hold 0.110; clock insertion +0.43 ns partition +0.29 ns top; signoff --record PASS at both levels after fixing the queue's memory reading and tn_tready's input buffer; bench-long 0 refused; CI 25 of 25
