@@ -1310,5 +1310,7 @@ less, against 2.5 expected). The top draws 157.01 mW, its own logic
 41.39 mW. Utilization at placement is 50.4% in the partition and 52.3% in
 the top. The gates moved the clock insertion delay of the partition's
 registers from 0.97 to 1.40 ns at the slow corner and the top's from 1.82 to
-2.11 ns, and the partition's setup slack from 1.640 to 1.279 ns, on the same
-carry chain of ``u_normflow``.
+2.11 ns, and the partition's setup slack from 1.640 to 1.279 ns, on the path from
+the slot registers through the refractory check into a memory's enable: the
+memories keep their early clock, so every register-to-memory path loses the
+registers' added 0.43 ns.

@@ -217,14 +217,18 @@ Partition (``build/ofp_flow/route_timing.rpt``):
    +1.445  u_normflow.reciprocal[11]     ->  u_normflow.products_b_high[31]
    +1.458  u_normflow.reciprocal[10]     ->  u_normflow.products_a_high[31]
 
-The partition lost 0.36 ns of setup slack (1.640 to 1.279 ns in sign-off).
-Its worst path is the same 48-bit carry chain of ``u_normflow`` in both
-releases, whose sources did not change: 48 cells in both, with one more
-a21o/a21oi pair from a start one bit higher. Its data delay grew from 7.67
-to 8.07 ns and the clock skew between its ends by 0.03 ns. The chain was
-placed and sized differently in a placement with 1,100 fewer cells, the
-input queue's selects gone, and no path through the new logic is among the
-worst.
+The list above is the layout flow's own report, which times register paths
+alone. Sign-off's worst setup path of the partition (+1.287 ns, func, slow)
+runs from the slot register ``u_tsmem.row_parity`` through the refractory
+check (the own stamp's select and the age comparison) into the enable
+``A_MEN`` of bank 1's memory, which a dropped event holds low. That logic is
+release 2.0's. The partition lost 0.36 ns of setup slack (1.640 to 1.279
+ns) on it because the memories stay clocked from their own early branch,
+about 0.58 ns at slow, while the tree now brings the registers 0.43 ns later
+to balance them with those behind a gate: every path from a register into a
+memory input loses that time, and every path from a memory output gains it.
+Release 2.0's worst path, the carry chain of ``u_normflow``, now has +1.256
+ns in the flow's report.
 
 Top (``build/ofp_top/route_timing.rpt``): the slice unit, as in release
 2.0, and no path through the new gates or input buffer:
