@@ -36,14 +36,22 @@ Make then stopped with status 2 on one project check:
    Check SPEF: func    slow   setup      1.2788      1.2446     -34.1 FAIL
    Check SPEF: ofp_flow fails with 1 faults
 
-The partition's hand-off parasitics, extracted from the hand-off copy of the
-final DEF with the kit's extraction rules, time the func mode's setup at the
-slow corner 34.1 ps below sign-off's own extraction, against the check's 20
-ps. Every other mode, corner and check of both levels is within 1 ps. The
-path is the one on which the partition lost its setup slack (run 052), from
-the slot registers through the refractory check into a memory's enable, so
-the difference lies in the wires of that path. It was not analysed further in
-this run. Release 2.0's largest difference was 6.5 ps.
+The check times the partition's hand-off netlist with the hand-off
+parasitics in every mode and corner and compares the worst slack with
+sign-off's. At the func mode's slow corner it finds 1.2446 ns against
+sign-off's 1.2788 ns, 34.1 ps apart against the check's 20 ps. Every other
+mode, corner and check of both levels is within 1.2 ps, and release 2.0's
+largest difference was 6.5 ps.
+
+A first reading after the run: the check's timing session, given sign-off's
+own slow parasitics in place of the hand-off file, times the same 1.2446 ns,
+so the hand-off parasitics are not what differs. Its worst path is the carry
+chain of ``u_normflow`` (``squares_b_low[1]`` to ``sum_norm[47]``), which
+sign-off times at +1.3058 ns: the clock paths agree to the picosecond, and
+the data arrives 60 ps later in the check's session, from the first gate on
+(``_29075_``, a NAND2, 0.155 against 0.139 ns). The cause in the session (the
+hand-off netlist, the reading of the parasitics, or the derates) has not
+been found.
 
 Make does not go on after a failed check, so the remaining checks ran again
 in the same clone with ``make -k``. Their results:
