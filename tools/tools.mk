@@ -79,6 +79,9 @@ endef
 # every unknown must come from the bench itself
 SIM_RANDOM_START := -initreg random:1
 
+# Script that a timing session sources to time as sign-off's timer does
+SIGNOFF_TIMER_SETUP := tools/signoff_timer.tcl
+
 # Run timing script $(1) in the layout tool with environment $(4), logging to $(2) and showing the lines
 # that begin with $(3)
 define timing_session
