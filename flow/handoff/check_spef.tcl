@@ -12,6 +12,8 @@ foreach lef $::env(LEFS) {
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+# Time as sign-off's timer does, with the tool layer's settings for that
+source $::env(TIMER_SETUP)
 read_verilog $::env(NETLIST)
 link_design $level
 puts "Check SPEF: $level $mode $corner, reading $spef"

@@ -106,12 +106,13 @@ endef
 # and the corner's parasitics, in a session of that corner alone
 define handoff_spef_timing_rules
 $(HANDOFF)/$(1)/work/spef_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1)_$(3).spef $(HANDOFF)/$(1)/$(1)_physical.v $($(1)_SDC) \
-    $(call handoff_layout_lefs,$(1)) $(call handoff_layout_libs,$(1),$(3)) flow/handoff/check_spef.tcl
+    $(call handoff_layout_lefs,$(1)) $(call handoff_layout_libs,$(1),$(3)) flow/handoff/check_spef.tcl \
+    $(SIGNOFF_TIMER_SETUP)
 	@$$(call handoff_present,$$(filter-out %.tcl,$$^))
 	$$(call timing_session,flow/handoff/check_spef.tcl,$(HANDOFF)/$(1)/work/check_spef_$(2)_$(3).log,Check SPEF:,\
 	  TOP='$(1)' SIGNOFF_MODE='$(2)' CORNER='$(3)' SIGNOFF_CORNER='$(word 1,$(handoff_signoff_$(3)))' \
 	  SIGNOFF_ROLE='$(word 2,$(handoff_signoff_$(3)))' SPEF='$(HANDOFF)/$(1)/$(1)_$(3).spef' \
-	  NETLIST='$(HANDOFF)/$(1)/$(1)_physical.v' SDC='$($(1)_SDC)' RESULT='$$@' \
+	  NETLIST='$(HANDOFF)/$(1)/$(1)_physical.v' SDC='$($(1)_SDC)' RESULT='$$@' TIMER_SETUP='$(SIGNOFF_TIMER_SETUP)' \
 	  LEFS='$(call handoff_layout_lefs,$(1))' LIBS='$(call handoff_layout_libs,$(1),$(3))')
 endef
 
