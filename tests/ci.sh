@@ -80,7 +80,8 @@ short_lane() {
 
   # Every scrub revisit within the specification's sweep, failing on a slower pace and on a scrub
   # that zeroes an event's fresh stamp, and the stamp memory accesses of every event, failing on
-  # reads of both words whatever the lane
+  # reads of both words whatever the lane, on a scrub read far too often and on a capture gate that
+  # opens without a read
   check scrub_sweep make bench-scrub
   check scrub_sweep_slow make bench-scrub-slow
   check scrub_race_old make bench-scrub-race-old
@@ -88,6 +89,7 @@ short_lane() {
   check memory_accesses make bench-accesses
   check memory_accesses_old make bench-accesses-old
   check accesses_mutant_100 make bench-accesses-mutant-100
+  check accesses_mutant_109 make bench-accesses-mutant-109
 
   # The partition's gated register groups hold with their enables low and shift with their gates
   # open, on the placed netlist, and the check fails with an enable forced high or a test enable low
@@ -96,7 +98,7 @@ short_lane() {
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
   slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old scrub_mutant_105 memory_accesses
-  memory_accesses_old accesses_mutant_100 gates gates_bad)
+  memory_accesses_old accesses_mutant_100 accesses_mutant_109 gates gates_bad)
 short_lane &
 
 wait

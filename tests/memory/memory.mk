@@ -8,9 +8,10 @@
 # a run in which no scrub write was raced (design review, case 25). bench-accesses counts the reads and
 # writes of each event slot at the macro pins and fails unless every event takes 3 or 6 reads by the
 # lane of c-1 and one write, none when dropped, and that each bank's scrub reads keep to one every 10
-# cycles ("Stamp memory accesses"). SCRUB_TSMEM and
-# ACCESS_TSMEM pick another stamp memory unit; the -slow and -old targets rebuild one from a patch in
-# tests/cases and pass only when the bench fails on it with a reported fault.
+# cycles ("Stamp memory accesses"). It also fails a bank whose capture gate opens other than in the
+# cycle after a read of its macro or of the memory test (plan, "Power at the sustained workload").
+# SCRUB_TSMEM and ACCESS_TSMEM pick another stamp memory unit; the -slow, -old and -mutant targets
+# rebuild one from a patch in tests/cases and pass only when the bench fails on it with a reported fault.
 
 # Kit models, then the partition's sources with the stamp memory unit as a parameter
 MEMORY_KIT_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -185,5 +186,30 @@ bench-accesses-mutant-100: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_mutant_100.pat
 	echo "$$rate"; echo "$$closest"
 	@echo "bench-accesses-mutant-100: PASS, the bench fails on the mutant"
 
+# Memory accesses on top mutant 109 of the second draw, whose bank 2 capture gate opens in every cycle;
+# the word it captures is the same, so no output shows it and this bench is the mutant's failing test
+ACCESS_MUTANT_109 := $(BUILD)/bench-accesses-mutant-109
+
+bench-accesses-mutant-109: rtl/ofp_tsmem.sv tests/cases/ofp_tsmem_mutant_109.patch $(ACCESS_SOURCES)
+	@rm -rf $(ACCESS_MUTANT_109) && mkdir -p $(ACCESS_MUTANT_109)
+	cp rtl/ofp_tsmem.sv $(ACCESS_MUTANT_109)/ofp_tsmem.sv
+	cd $$(realpath $(ACCESS_MUTANT_109)) && patch --batch --fuzz=0 --no-backup-if-mismatch ofp_tsmem.sv \
+	  < $(CURDIR)/tests/cases/ofp_tsmem_mutant_109.patch
+	@echo "Memory accesses on top mutant 109: log in $(ACCESS_MUTANT_109)/make.log"
+	@if $(MAKE) --no-print-directory bench-accesses ACCESS_TSMEM=$(ACCESS_MUTANT_109)/ofp_tsmem.sv \
+	    ACCESS_DIR=$(ACCESS_MUTANT_109)/run > $(ACCESS_MUTANT_109)/make.log 2>&1; then \
+	  echo "bench-accesses-mutant-109: FAIL, the bench passed the mutant"; exit 1; fi
+	@grep -E '^memory accesses: bank [0-9]+ captured in' $(ACCESS_MUTANT_109)/run/sim.log || true
+	@faults=$$(grep -E '^memory accesses FAIL bank 2: capture enable 1 in cycle [0-9]+ after a cycle with read 0$$' \
+	  $(ACCESS_MUTANT_109)/run/sim.log | head -n 3); \
+	if [ -z "$$faults" ]; then \
+	  echo "bench-accesses-mutant-109: FAIL, the bench stopped without reporting bank 2's capture gate"; \
+	  tail -5 $(ACCESS_MUTANT_109)/make.log; exit 1; fi; \
+	echo "$$faults"
+	@others=$$(grep -E '^memory accesses FAIL bank [013]: capture enable' $(ACCESS_MUTANT_109)/run/sim.log | head -n 3); \
+	if [ -n "$$others" ]; then echo "$$others"; \
+	  echo "bench-accesses-mutant-109: FAIL, the bench reported a capture gate that the mutant leaves alone"; exit 1; fi
+	@echo "bench-accesses-mutant-109: PASS, the bench fails on the mutant"
+
 .PHONY: bench-scrub bench-scrub-slow bench-scrub-mutant-105 bench-scrub-race-old bench-accesses bench-accesses-old \
-        bench-accesses-mutant-100
+        bench-accesses-mutant-100 bench-accesses-mutant-109

@@ -10,7 +10,10 @@
 // include those of columns c-1 to c+1 in rows r-1 to r+1 that exist. The scrub may add one read a bank
 // every 10 cycles while the partition accepts events: no bank may take more than cycles / 10 + 1 scrub
 // reads in those cycles, and a due read waits at most three cycles, so no two scrub reads of a bank may
-// come fewer than 7 cycles apart. +random_events sets the length of the random part.
+// come fewer than 7 cycles apart. Each bank's capture gate may open only in the cycle after a read of
+// its macro or a cycle of the memory test, and must open after every one (plan, "Power at the sustained
+// workload"); this is checked in every cycle from reset on. +random_events sets the length of the
+// random part.
 module ofp_access_tb;
 
   localparam int BANKS        = 4;
@@ -96,6 +99,7 @@ module ofp_access_tb;
   logic [63:0] macro_mask    [BANKS];
   logic [63:0] macro_data    [BANKS];
   logic        macro_test    [BANKS];
+  logic        capture_enable [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_probe
     assign scrub_read[bank]    = dut.u_tsmem.g_bank[bank].scrub_read;
@@ -106,6 +110,7 @@ module ofp_access_tb;
     assign macro_mask[bank]    = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_BM;
     assign macro_data[bank]    = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_DIN;
     assign macro_test[bank]    = dut.u_tsmem.g_bank[bank].u_sram.u_macro.A_BIST_EN;
+    assign capture_enable[bank] = dut.u_tsmem.g_bank[bank].u_capture_gate.enable;
   end
 
   // Send a frame, first bit lowest
@@ -424,6 +429,53 @@ module ofp_access_tb;
     end
   end
 
+  // Capture gates
+  bit     capture_started;
+  longint capture_checked;
+  logic   read_before     [BANKS];
+  logic   test_before     [BANKS];
+  longint capture_cycles  [BANKS];
+  longint capture_reads   [BANKS];
+  longint capture_faults  [BANKS];
+
+  function automatic void capture_fault(int bank, logic enable, logic read);
+    capture_faults[bank]++;
+    if (capture_faults[bank] <= REPORT_LIMIT)
+      $display("memory accesses FAIL bank %0d: capture enable %b in cycle %0d after a cycle with read %b",
+               bank, enable, cycle, read);
+    else if (capture_faults[bank] == REPORT_LIMIT + 1)
+      $display("memory accesses FAIL bank %0d: further capture enable faults counted but not shown", bank);
+  endfunction
+
+  // Compare each gate's enable with the cycle before, from the second cycle out of reset. The first
+  // cycle is skipped because the enable register still holds its reset value there.
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      capture_started = 0;
+    end else begin
+      if (capture_started) begin
+        if (capture_checked == 0)
+          $display("memory accesses: capture gates checked from cycle %0d", cycle);
+        capture_checked++;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          logic expected;
+          expected = read_before[bank] || test_before[bank];
+          if (capture_enable[bank] === 1'b1)
+            capture_cycles[bank]++;
+          if (read_before[bank] === 1'b1)
+            capture_reads[bank]++;
+          if ($isunknown(expected) || capture_enable[bank] !== expected)
+            capture_fault(bank, capture_enable[bank], read_before[bank]);
+        end
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read_before[bank] = macro_enable[bank] && !macro_write[bank];
+        test_before[bank] = macro_test[bank];
+      end
+      capture_started = 1;
+    end
+  end
+
   // Take results at random
   always @(posedge clk) begin
     if (rst_n) begin
@@ -502,6 +554,23 @@ module ofp_access_tb;
     end
   endtask
 
+  // Print each bank's captures and reads, and count the enable faults into the verdict
+  task automatic check_captures();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("memory accesses: bank %0d captured in %0d cycles after %0d reads, %0d cycles checked", bank,
+               capture_cycles[bank], capture_reads[bank], capture_checked);
+      if (capture_reads[bank] == 0)
+        fail($sformatf("bank %0d: no read before a checked cycle, capture gate not exercised", bank));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (capture_faults[bank] > 0) begin
+        $display("memory accesses FAIL bank %0d: capture enable wrong in %0d of %0d cycles", bank,
+                 capture_faults[bank], capture_checked);
+        errors += int'(capture_faults[bank]);
+      end
+    end
+  endtask
+
   // Run
   initial begin
     logic [79:0] frame;
@@ -528,7 +597,11 @@ module ofp_access_tb;
       last_scrub_read[bank]   = -1;
       closest_scrub[bank]     = -1;
       close_scrub_reads[bank] = 0;
+      capture_cycles[bank]    = 0;
+      capture_reads[bank]     = 0;
+      capture_faults[bank]    = 0;
     end
+    capture_checked = 0;
     for (int row = 0; row < ROWS; row++)
       for (int column = 0; column < COLUMNS; column++)
         stamps[row][column] = 16'd0;
@@ -600,6 +673,7 @@ module ofp_access_tb;
 
     summary();
     check_scrub_rate();
+    check_captures();
     $display("memory accesses: %0d events taken, %0d owned, %0d results", taken, owned_taken, results);
     if (errors == 0)
       $display("memory accesses: PASS");
