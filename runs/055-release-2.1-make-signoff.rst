@@ -86,9 +86,23 @@ Release 2.1 is released at commit ``0096da1``. It replaces release 2.0
 (``e0e0c5b``) as the signed-off release, and release 2.0 stays buildable
 from its commit.
 
-Not run here
-------------
+Bench-long and mutant proofs
+----------------------------
 
-``make bench-long`` and the mutant proof jobs were not run again on this
-commit. The RTL is that of run 052, where the long bench refused none of
-1,000,000 events and the proofs gave 12 passed and 2 undecided.
+After the run, in the same clone: ``make bench-long`` accepted 1,000,000
+events in 1,000,000 cycles with 0 refused (``bench-long: PASS``). ``make -j 3
+-f tests/mutants/mutants.mk mutant-proofs`` ran the 12 jobs of the current
+survivors: 11 passed and 1 failed, undecided. ``top-100``, undecided under
+load in run 052, passed here in 367 s:
+
+::
+
+   PASS mutant 100 (top, control): (b) equivalent in 367.0 s by prove with abc pdr
+   FAIL mutant 14 (top, seed 2): undecided, undecided in 902.6 s by prove with abc pdr
+   PASS mutant 14 (top, seed 2): (b) equivalent in 3.4 s by prove with smtbmc yices
+   PASS mutant 14 (top, seed 2): (c) different in 3.7 s by prove with abc pdr, 10 cycles, differs at bank
+
+The undecided job is ``top2-14-use`` (mutant 14 on the stream alone). The
+same mutant is decided by ``top2-14`` (different with every input free) and
+``top2-14-view``. The target therefore ends with status 2, and this is a
+listed weakness.
