@@ -53,4 +53,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 052,2026-12-25,ofp_top ofp_flow,release 2.1 implemented and signed off,1.312,0.000,0.102,5,0,35253,756833,paced scrub; reads of the needed words; clock gates (20 a partition; 9 in the top) placed on their registers; power 28.90 mW partition and 157.01 mW top against 32.8 and 166.8; utilization at placement 50.4% and 52.3%; partition setup 1.279 hold 0.110; clock insertion +0.43 ns partition +0.29 ns top; signoff --record PASS at both levels after fixing the queue's memory reading and tn_tready's input buffer; bench-long 0 refused; CI 25 of 25
 053,2026-12-25,ofp_top ofp_flow,make signoff,1.312,0.000,0.102,5,0,35253,756833,make signoff from a clean clone of 865f102 fast-forwarded to fc41b44 (top's recorded figures only) in 122 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 157.01 mW; layouts byte-equal to run 052; make stopped on the partition's hand-off SPEF check (func slow setup 34.1 ps below sign-off against 20 ps); the other checks pass under make -k; release 2.1 not released
 054,2026-12-25,ofp_top ofp_flow,hand-off check timed as sign-off,1.312,0.000,0.102,5,0,35253,756833,cause of run 053 miss: the layout tool times inputs of a gate carrying one signal as switching together (0.0166 ns on the first NAND2 of the u_normflow carry chain) and sign-off does not; check session now sources the tool layer setting that turns it off; all 15 mode/corner pairs within 1.3 ps; make signoff of f871fc2 in a clean clone exit 0 with SIGNOFF PASS at both levels and layouts byte-equal; second mutant draw on 2.1 sources 93.3/85.0 with new survivor 109 answered by bench-accesses-mutant-109
-055,2026-12-25,ofp_top ofp_flow,make signoff,1.312,0.000,0.102,5,0,35253,756833,make signoff from a clean clone of 0096da1 in 181 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 157.01 mW; layouts byte-equal to run 052; every project check passes incl. hand-off SPEF within 1.3 ps and bench-accesses-mutant-109; CI 26 of 26 on a fresh clone; release 2.1
+055,2026-12-25,ofp_top ofp_flow,make signoff,1.312,0.000,0.102,5,0,35253,756833,make signoff from a clean clone of 0096da1 in 181 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 157.01 mW; layouts byte-equal to run 052; every project check passes incl. hand-off SPEF within 1.3 ps and bench-accesses-mutant-109; CI 26 of 26 on a fresh clone; bench-long 0 refused; mutant proofs 11 passed 1 undecided (top2-14-use); release 2.1
