@@ -280,10 +280,12 @@ module ofp_pwrseq (
   end
 
   // Drive the partition and supply controls
+  // A frame sent from QUIET is the only one with the clamp off, so the clamp
+  // tells a load's or a test's frame from a wake's.
   always_comb begin
     case (state_next)
       RUN, QUIET, BIST_RUN, DRAIN: run_next = 1'b1;
-      SEND:                        run_next = status_run;
+      SEND:                        run_next = !part_clamp;
       default:                     run_next = 1'b0;
     endcase
 
@@ -321,7 +323,8 @@ module ofp_pwrseq (
                       || (state_next == PARK_RESET) || (state_next == PARK_STOP));
       part_clk_enable <= !((state_next == OFF) || (state_next == POWER_UP) || (state_next == PARK_STOP));
       route_hold      <= route_hold_next;
-      status_run      <= run_next;
+      // Show RUN only where PART_LOAD and the partition test are taken
+      status_run      <= (state_next == RUN);
       flow_ok         <= run_next && !park_request;
       status_parked   <= (state_next == OFF) && ack_low_seen;
     end

@@ -167,3 +167,9 @@ top = "ofp_tb"
 files = ["model/ofp_model_pkg.sv", "tb/ofp_regulator.sv", "tb/ofp_fault_pkg.sv", "tb/ofp_fault_sram.sv", "tb/ofp_tb.sv"]
 plusargs = ["+test=bist +faults=1"]
 timescale = "1ns/1ps"
+
+# STATUS.RUN through a partition memory test, the load that follows it and a pending park
+[[extra_bench]]
+top = "ofp_run_status_tb"
+files = ["model/ofp_model_pkg.sv", "tb/ofp_regulator.sv", "tests/status/ofp_run_status_tb.sv"]
+timescale = "1ns/1ps"

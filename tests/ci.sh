@@ -91,6 +91,11 @@ short_lane() {
   check accesses_mutant_100 make bench-accesses-mutant-100
   check accesses_mutant_109 make bench-accesses-mutant-109
 
+  # STATUS.RUN reads 0 through a partition memory test and a pending park, so a load sent at the first
+  # read of RUN acts; the bench fails on release 2.1's sequencer
+  check run_status make bench-run-status
+  check run_status_old make bench-run-status-old
+
   # The partition's gated register groups hold with their enables low and shift with their gates
   # open, on the placed netlist, and the check fails with an enable forced high or a test enable low
   check gates make ofp_flow-gates ofp_flow_GATES_NETLIST=build/ofp_flow/place.v
@@ -98,7 +103,7 @@ short_lane() {
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
   slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old scrub_mutant_105 memory_accesses
-  memory_accesses_old accesses_mutant_100 accesses_mutant_109 gates gates_bad)
+  memory_accesses_old accesses_mutant_100 accesses_mutant_109 run_status run_status_old gates gates_bad)
 short_lane &
 
 wait
