@@ -176,8 +176,9 @@ with timestamp t, let d = (t - S) mod 2^32.
 The timestamp therefore wraps after 71.6 minutes without effect on slices.
 A slice is closed only by an event of a later slice, or by the park time-out
 (see Power modes). Each slice has a kind, fixed when it opens: *flow* if the
-partitions are running at that moment (``STATUS.RUN`` = 1, and no park is
-pending), else *count*.
+partitions are running at that moment and no park is pending, else *count*.
+The partitions are running from the end of a wake until they are parked,
+also while a ``PART_LOAD`` or a test of their memories runs.
 
 Two accumulator banks hold slices. Each slice that opens takes the bank that
 the slice opened before it did not take, so the banks alternate with every
@@ -553,7 +554,8 @@ Registers
    * - ``STATUS`` bits
      - Function
    * - 0
-     - ``RUN``: partitions powered, configured and cleared
+     - ``RUN``: partitions powered, configured and cleared, and
+       ``PART_LOAD`` and the partitions' ``BIST_START`` are taken
    * - 1
      - ``PARKED``: supply off and partitions isolated. It shows the
        sequencer's state, so it stays 1 while ``scan_mode`` overrides the
@@ -587,9 +589,14 @@ new values, so an event accepted shortly before the stop, or held, may use
 the old or the new values. For one outcome, make the load with no event
 offered or held, as the testbench does for each load that changes a value.
 ``PART_LOAD`` and the partitions' ``BIST_START`` act only while
-``STATUS.RUN`` is 1. Sent at any other time (parked, waking or during an
-earlier load or test), they are dropped without a status of their own, so
-wait for ``STATUS.RUN`` before sending them. The outcome for events accepted while a register write or a
+``STATUS.RUN`` is 1. ``STATUS.RUN`` is 0 while the partitions are parked or
+waking and while a park is pending. It is also 0 from the moment a
+``PART_LOAD`` or a partition test reaches the ``clk`` side until the load is
+done, or until the test and the clear after it are done. A command sent while
+it is 0 is dropped without a status of its own. A ``STATUS`` read sent 2,400
+``clk`` cycles or more after the last byte of a command's reply shows the
+command's effect, so wait that long after a command before you poll for
+``STATUS.RUN``. The outcome for events accepted while a register write or a
 hot-pixel write is crossing is free (old or new value).
 
 Memory test. ``BIST_START`` runs March C- through the BIST ports of the

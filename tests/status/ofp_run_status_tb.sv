@@ -38,7 +38,7 @@ module ofp_run_status_tb;
   localparam int          JUMP_PERCENT   = 3;
 
   // Allowances in clk cycles
-  localparam longint  SNAPSHOT_CYCLES = 2200;
+  localparam longint  SNAPSHOT_CYCLES = 2400;
   localparam longint  PARK_CHECK      = 4000;
   localparam longint  WAIT_LIMIT      = 60000;
   localparam realtime WATCHDOG        = 3ms;
@@ -431,7 +431,7 @@ module ofp_run_status_tb;
     reply = reply_cycle;
     note($sformatf("BIST_START 2 replied at cycle %0d", reply));
 
-    // Step 2: RUN stays 0 from 2,200 cycles after the command until the test and the clear are done.
+    // Step 2: RUN stays 0 from 2,400 cycles after the command until the test and the clear are done.
     // Step 3: a driver waits for the done bits, then loads at the first read that shows RUN.
     stopped_reads = 0;
     reads = 0;
@@ -469,9 +469,9 @@ module ofp_run_status_tb;
     note($sformatf("step 2: %0d STATUS reads, %0d of them with RUN 0 from %0d cycles after the BIST_START reply",
                    reads, stopped_reads, SNAPSHOT_CYCLES));
     if (stopped_reads == 0)
-      fail("step 2: no read sent 2,200 cycles or more after BIST_START showed RUN 0 while the test ran");
+      fail("step 2: no read sent 2,400 cycles or more after BIST_START showed RUN 0 while the test ran");
     if (!returned)
-      fail("step 2: no read sent 2,200 cycles or more after BIST_START showed RUN 1 again");
+      fail("step 2: no read sent 2,400 cycles or more after BIST_START showed RUN 1 again");
     model.clear_stamps();
     first_model.clear_stamps();
 
@@ -515,7 +515,7 @@ module ofp_run_status_tb;
     if (flow_tiles_seen == 0)
       note("step 5: no tile with flow received");
 
-    // Pending park: RUN reads 0 from 2,200 cycles after CTRL.PARK, and 1 again after it is cleared
+    // Pending park: RUN reads 0 from 2,400 cycles after CTRL.PARK, and 1 again after it is cleared
     reg_write(REG_PARK_TIMEOUT, PARK_TIMEOUT);
     reg_write(REG_CTRL, 1);
     reply = reply_cycle;

@@ -1,7 +1,7 @@
 # Run status bench
 
 # bench-run-status drives the whole top in the simulator through a bring-up with a test of the partition
-# memories. It fails a STATUS read sent 2,200 cycles or more after BIST_START that shows RUN before the
+# memories. It fails a STATUS read sent 2,400 cycles or more after BIST_START that shows RUN before the
 # test is done and every partition has cleared its banks, then loads a new configuration at the first
 # read that shows RUN, as a driver following the interface specification ("Registers", "Memory test")
 # does, and fails unless the tensor of the next slice matches the reference model with that
