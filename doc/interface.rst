@@ -110,8 +110,8 @@ Top-level ports
      - Scan chains: bits 0 to 2 on ``clk``, bit 3 on ``ring_clk``, bits
        4+2k and 5+2k are the two chains of partition ``u_flow``\ k
 
-``pw_ack`` and the ring inputs are synchronized inside the top. ``pw_ack``
-may change at any time relative to ``clk``.
+``pw_ack`` is synchronized inside the top and may change at any time relative
+to ``clk``. The ring inputs are synchronous to ``ring_clk``.
 
 Events
 ------
@@ -133,7 +133,9 @@ Events
      - Reserved, must be zero
 
 An event with x above 1279, y above 719 or any reserved bit set is dropped
-and counted in ``EV_ERRORS``. The hot-pixel list holds 32 entries. An event
+and counted in ``EV_ERRORS``. Such an event is counted in ``EV_ERRORS`` only,
+even at a listed pixel. The hot-pixel list holds ``HOT_PIXELS`` entries (a
+parameter of ``ofp_top``, 32 to 96, 32 by default). An event
 whose (x, y) matches a valid entry of the list is dropped and counted in
 ``HOT_DROPS``. Every other event is *accepted*.
 
@@ -193,7 +195,8 @@ be accepted and wait behind it. The waiting event opens its slice, and fixes
 the slice's kind, only when it leaves the wait, not when it is accepted. Its
 slice is decided before the wait and does not change during it, so if
 ``SLICE_LEN`` is written while the event waits, the event goes into the slice
-that either the old or the new length gives. In release 1.0.1 such a write
+that either the old or the new length gives. The events behind it are judged
+after the wait, with the length then in force. In release 1.0.1 such a write
 could put the event into a slice that neither length gives.
 
 A closed slice is streamed once every event of it has returned its result.
@@ -331,7 +334,8 @@ after reset and after a memory test writes every word of every bank once.
 
 Configuration ranges. ``WINDOW`` and ``REFRACTORY`` written above 32,768 are
 stored as 32,768. ``MIN_NEIGHBOURS`` above 8 is stored as 8. ``SLICE_LEN``
-and ``UNIT_CYCLES`` of 0 are stored as 1.
+and ``UNIT_CYCLES`` of 0 are stored as 1. Bits above a register's field are
+ignored, and the range rules apply to the field.
 
 Power modes
 -----------
@@ -340,7 +344,8 @@ The partitions run on VDD_FLOW. The always-on sequencer in the top requests
 it with ``pw_req`` and learns its state from ``pw_ack``. In the off state
 (``parked``) every partition output is clamped low, every partition input is
 held low, the partition clock is stopped and the partition reset is
-asserted. Slices then open as count slices.
+asserted. Slices then open as count slices. Events of a count slice never
+reach the partitions and leave no stamp.
 
 Park. Setting ``CTRL.PARK`` to 1 requests parked mode. The next slice to open
 is a count slice. The open flow slice closes either by the next event of a
@@ -348,7 +353,8 @@ later slice or, if no such event arrives within ``PARK_TIMEOUT``
 microseconds of real time (counted in ``clk`` cycles through
 ``UNIT_CYCLES``) after the request reached the sequencer, by the time-out.
 Events that arrive after a time-out and belong to the closed slice's index
-are counted in a count slice of the same index and start time. Once every
+open a slice of the same index and start time, whose kind follows Time
+slices, so two tensors can carry one index and start. Once every
 event of the closed flow slice has returned its result, the sequencer clamps
 and holds the partitions, asserts their reset, stops their clock, drops
 ``pw_req`` and waits for ``pw_ack`` to fall.
@@ -359,6 +365,11 @@ the partition clock with the partition reset still asserted for 16 cycles,
 releases it, releases the hold, loads the partition configuration, releases
 the clamp and waits for ``st_clear_done`` from all four partitions. It then
 sets ``STATUS.RUN``, and the next slice to open is a flow slice.
+
+Clearing ``CTRL.PARK`` while the park still waits for its flow slice to close
+and return its results cancels it: ``pw_req`` stays high, the partitions keep
+running, and a slice that the time-out has closed stays closed. A later clear
+wakes the partitions as above.
 
 ``pw_req`` is only raised after ``pw_ack`` has been seen low since the last
 fall of ``pw_req``, so a slow regulator that still reports the supply as up
@@ -407,7 +418,8 @@ is done. Commands (``PART_LOAD``, ``HOTPIX_WRITE``, ``BIST_START``,
 reply said OK is executed unless a reset of either domain starts before it
 reaches the ``clk`` side, in which case it is dropped. The ring node answers
 every access with status 1 while the ``clk`` domain is in reset or its copy
-is not done, and with status 3 while an earlier command is still crossing.
+is not done, and a command with status 3 while an earlier command is still
+crossing.
 
 Partition reset. The sequencer holds ``part_rst_n`` low for 16 clock cycles
 with the partition clock running. After release the partition writes zeros
@@ -441,9 +453,11 @@ with ``ring_in_valid`` high. Frames are separated by at least one idle cycle.
 
 The node delays the byte stream by exactly two cycles. A request frame with
 hop count 0 is taken by this node and leaves as its reply. A request with a
-non-zero hop count leaves with the count reduced by one. Replies, op 3 frames
-and bursts of other than seven bytes pass unchanged. A write with a status
-other than 0 has no effect. Reads of write-only registers return 0.
+non-zero hop count leaves with the count reduced by one. Replies and op 3
+frames pass unchanged. A burst of other than seven bytes is handled as a frame
+by its first byte and never writes a register. A write with a status
+other than 0 has no effect. Reads of write-only registers return 0. A write to a read-only register is
+answered 0 and has no effect.
 
 Registers
 ---------
@@ -515,8 +529,8 @@ Registers
      - ``HOTPIX_WRITE``
      - W
      -
-     - Command: bits 10:0 x, 20:11 y, 27:21 entry (0 to 31; others are
-       ignored), 31 valid
+     - Command: bits 10:0 x, 20:11 y, 27:21 entry
+       (0 to ``HOT_PIXELS`` - 1; others are ignored), 31 valid
    * - 0x0C
      - ``BIST_START``
      - W
@@ -546,7 +560,7 @@ Registers
      - ``SLICE_INDEX``
      - R
      - 0
-     - Snapshot: index of the open slice
+     - Snapshot: index of the open slice, modulo 2^32
 
 .. list-table::
    :header-rows: 1
@@ -576,12 +590,15 @@ Registers
 Snapshot registers are refreshed from the ``clk`` domain at least every 2,000
 ``clk`` cycles. Other registers read back the value last written, after the
 range rules above. Register values reach the ``clk`` side within 200 ``clk``
-cycles of the reply. A change of ``STAMP_SHIFT``, ``WINDOW``,
+cycles of the reply's last byte. A change of ``STAMP_SHIFT``, ``WINDOW``,
 ``REFRACTORY``, ``MIN_NEIGHBOURS``, ``FLOW_FLOOR`` or ``UNIT_CYCLES`` reaches
-the partitions only by ``PART_LOAD`` or the next wake. ``PART_LOAD`` stops
+the partitions only by ``PART_LOAD``, the partitions' ``BIST_START`` or the
+next wake. ``PART_LOAD`` stops
 routing until every event in the partitions has returned its result, then
 loads all four and resumes, so every event accepted after the load uses the
-new values. ``ev_ready`` is low from the stop until routing resumes, at least
+new values. The load takes the register values that stand once routing has
+stopped and the partitions have drained, so write the next values only when
+``STATUS.RUN`` reads 1 again. ``ev_ready`` is low from the stop until routing resumes, at least
 the 80 cycles of the load. The stop comes when the command reaches the
 ``clk`` side. An event accepted before the stop but not yet routed, in the
 input stages or waiting for its bank, is routed after the load and uses the
@@ -603,7 +620,9 @@ Memory test. ``BIST_START`` runs March C- through the BIST ports of the
 selected memories: both ports of the two accumulator memories, or the four
 stamp memories of each partition. ``ev_ready`` is low while a test runs. A
 test clears the memories it tested again afterwards, discarding the open and
-closing slices (top) or all stamps (partitions). Run it before traffic.
+closing slices (top) or all stamps (partitions). Run it before traffic. A
+test of the top resets the slice state as ``rst_n`` does, so the next
+accepted event opens slice 0.
 
 Partition ports
 ---------------
@@ -751,9 +770,12 @@ events wait only under the bank rule of Time slices.
 
 With the design empty and running, and an event of one partition's own rows
 (no copy) offered in every cycle, exactly 46 events are accepted before
-``ev_ready`` first falls. By then the partition has started some of them, and
+``ev_ready`` first falls, when the first of them belongs to the open or the
+next slice. By then the partition has started some of them, and
 the others fill its queue, the router's buffer and the registers between.
-After that one event is accepted every three cycles.
+After that one event is accepted every three cycles. When the first event
+jumps slices, its division holds the input (see Latency), and ``ev_ready``
+falls after 4.
 
 At the sustained workload, events spread evenly over the sensor, each
 partition receives about 0.26 events a cycle and serves one every three
