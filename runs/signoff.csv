@@ -25,7 +25,7 @@ ofp_top,exceptions,11
 ofp_top,hold_slack_ns,0.116188
 ofp_top,max_delays_ns,10
 ofp_top,period_ns,10
-ofp_top,power_mw,157.013
+ofp_top,power_mw,156.936
 ofp_top,setup_slack_ns,1.33671
 ofp_top,synth_cells,35276
 ofp_top,timed_endpoints,46422
