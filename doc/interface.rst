@@ -179,8 +179,8 @@ The timestamp therefore wraps after 71.6 minutes without effect on slices.
 A slice is closed only by an event of a later slice, or by the park time-out
 (see Power modes). Each slice has a kind, fixed when it opens: *flow* if the
 partitions are running at that moment and no park is pending, else *count*.
-The partitions are running from the end of a wake until they are parked,
-also while a ``PART_LOAD`` or a test of their memories runs.
+The partitions are running from the end of a wake until they are parked.
+No slice opens while a ``PART_LOAD`` or a memory test holds routing.
 
 Two accumulator banks hold slices. Each slice that opens takes the bank that
 the slice opened before it did not take, so the banks alternate with every

@@ -54,3 +54,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 053,2026-12-25,ofp_top ofp_flow,make signoff,1.312,0.000,0.102,5,0,35253,756833,make signoff from a clean clone of 865f102 fast-forwarded to fc41b44 (top's recorded figures only) in 122 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 157.01 mW; layouts byte-equal to run 052; make stopped on the partition's hand-off SPEF check (func slow setup 34.1 ps below sign-off against 20 ps); the other checks pass under make -k; release 2.1 not released
 054,2026-12-25,ofp_top ofp_flow,hand-off check timed as sign-off,1.312,0.000,0.102,5,0,35253,756833,cause of run 053 miss: the layout tool times inputs of a gate carrying one signal as switching together (0.0166 ns on the first NAND2 of the u_normflow carry chain) and sign-off does not; check session now sources the tool layer setting that turns it off; all 15 mode/corner pairs within 1.3 ps; make signoff of f871fc2 in a clean clone exit 0 with SIGNOFF PASS at both levels and layouts byte-equal; second mutant draw on 2.1 sources 93.3/85.0 with new survivor 109 answered by bench-accesses-mutant-109
 055,2026-12-25,ofp_top ofp_flow,make signoff,1.312,0.000,0.102,5,0,35253,756833,make signoff from a clean clone of 0096da1 in 181 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 157.01 mW; layouts byte-equal to run 052; every project check passes incl. hand-off SPEF within 1.3 ps and bench-accesses-mutant-109; CI 26 of 26 on a fresh clone; bench-long 0 refused; mutant proofs 11 passed 1 undecided (top2-14-use); release 2.1
+056,2026-12-25,ofp_top,sequencer mended and top implemented again,1.337,0.000,0.116,6,0,35276,758461,STATUS.RUN from the run state alone; bench-run-status passes and fails on release 2.1's sequencer; locked bench 16 of 16; top rebuilt from synthesis (partition byte-equal to 2.1); signoff --only figures recorded except power; clocks check figures for the integration guide; seed-2 draw 93.3/85.0 with the same survivors as run 054; new seed-1 survivor 101 proved by job top-101
+057,2026-12-25,ofp_top ofp_flow,make signoff,1.337,0.000,0.116,6,0,35276,758461,make signoff from a clean clone of b52d51f in 72 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 156.94 mW; every project check passes incl. bench-run-status and its old-sequencer input; CI 28 of 28; bench-long 0 refused; power recorded from the clone; release 2.2
