@@ -186,6 +186,7 @@ include tests/gates/gates.mk
 include tests/powerdown/powerdown.mk
 include tests/memory/memory.mk
 include tests/status/status.mk
+include tests/rules/rules.mk
 
 all: ofp_flow
 
@@ -207,7 +208,7 @@ signoff: layouts
 	$(MAKE) -j 3 netlist-checks ofp_top-powerdown ofp_top-powerdown-cases ofp_flow-check ofp_top-check handoff \
 	  bench-faults bench-partition-pins bench-quiet-drain bench-latency-jump bench-slice bench-slice-old \
 	  bench-scrub bench-scrub-slow bench-scrub-race-old bench-scrub-mutant-105 bench-accesses bench-accesses-old bench-accesses-mutant-100 \
-	  bench-accesses-mutant-109 bench-run-status bench-run-status-old \
+	  bench-accesses-mutant-109 bench-run-status bench-run-status-old rule-wide-space-cases \
 	  ofp_flow-gates ofp_flow-gates-bad ofp_top-gates ofp_top-gates-bad
 	$(MAKE) ofp_top-utilization
 	@for level in $(SIGNOFF_LEVELS); do \

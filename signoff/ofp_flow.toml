@@ -6,6 +6,11 @@ synth = "build/ofp_flow/synth.v"
 def = "build/ofp_flow/final.def"
 gds = "build/ofp_flow/final.gds"
 
+# The project's own deck: the kit's recommended TopMetal2 wide-line space, which the kit's deck checks
+# only when asked for recommended rules
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -10,6 +10,11 @@ synth = "build/ofp_top/synth.v"
 def = "build/ofp_top/final.def"
 gds = "build/ofp_top/final.gds"
 
+# The project's own deck: the kit's recommended TopMetal2 wide-line space, which the kit's deck checks
+# only when asked for recommended rules
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 

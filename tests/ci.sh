@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Continuous integration checks, in four lanes side by side: the top's bench with coverage and
 # mutants, the partition's bench, the partition's mutants, and a lane of short checks in order
-# (the model's self-test, the partition's layout steps, the top's synthesis, and the simulator's runs
-# outside sign-off's bench). Each check logs to its own file and leaves its status beside it; the run
-# fails when any check fails or leaves no status.
+# (the model's self-test, the partition's layout steps, the top's synthesis, the simulator's runs
+# outside sign-off's bench and the own layout deck's cases). Each check logs to its own file and
+# leaves its status beside it; the run fails when any check fails or leaves no status.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -100,10 +100,14 @@ short_lane() {
   # open, on the placed netlist, and the check fails with an enable forced high or a test enable low
   check gates make ofp_flow-gates ofp_flow_GATES_NETLIST=build/ofp_flow/place.v
   check gates_bad make ofp_flow-gates-bad ofp_flow_GATES_NETLIST=build/ofp_flow/place.v
+
+  # The project's own TopMetal2 wide-line space deck flags the drawn cases at 4.0 um and passes those
+  # at 5.0 um
+  check wide_space_cases make rule-wide-space-cases
 }
 names+=(model_selftest flow_place flow_floorplan flow_equivalence flow_early flow_views top_synth top_early
   slice_unit slice_unit_old latency_jump quiet_drain quiet_drain_bound scrub_sweep scrub_sweep_slow scrub_race_old scrub_mutant_105 memory_accesses
-  memory_accesses_old accesses_mutant_100 accesses_mutant_109 run_status run_status_old gates gates_bad)
+  memory_accesses_old accesses_mutant_100 accesses_mutant_109 run_status run_status_old gates gates_bad wide_space_cases)
 short_lane &
 
 wait

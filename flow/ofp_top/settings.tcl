@@ -39,7 +39,9 @@ set rail_width 0.44
 set top_strap_width 5.0
 set top_strap_pitch 75.6
 set feed_width 12.0
-set feed_spacing 4.0
+# The kit's recommended TopMetal2 rule asks 5.0 um beside a line wider than 5.0 um over a run of more
+# than 50 um, which each pair of feeds has across the die
+set feed_spacing 5.0
 set feed_pitch 40.0
 set margin_rail_width 10.0
 set tie_width 5.0
