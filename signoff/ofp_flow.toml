@@ -7,7 +7,7 @@ def = "build/ofp_flow/final.def"
 gds = "build/ofp_flow/final.gds"
 
 # The project's own deck: the kit's recommended TopMetal2 wide-line space, which the kit's deck checks
-# only when asked for recommended rules
+# shielded, so that it misses a gap between two wide lines
 [decks]
 own = ["signoff/rules/topmetal2_wide_space.drc"]
 

@@ -1,9 +1,9 @@
 # Wide-line space on TopMetal2: a TopMetal2 shape keeps 5.0 um from any part of a TopMetal2 line
 # wider than 5.0 um where the two run side by side for more than 50.0 um. This is the kit's
-# recommended rule TM2.bR (layout rules, TopMetal2 section). The kit's deck checks it only when
-# recommended rules are asked for, which sign-off's drc check does not, so sign-off runs this deck as
-# one of the project's own: $input is the stream file, $top_cell its top cell and $report the marker
-# database.
+# recommended rule TM2.bR (layout rules, TopMetal2 section). Sign-off's drc check runs the kit's deck
+# with its recommended rules, but the kit's deck checks this rule shielded and so finds no gap
+# between two wide lines (see below). Sign-off runs this deck as one of the project's own: $input is
+# the stream file, $top_cell its top cell and $report the marker database.
 
 source($input, $top_cell)
 report("TopMetal2 wide-line space", $report)
