@@ -647,8 +647,11 @@ um, and the notch is 1673.28 x 1254.96 um. The channels are 24.00 um (between
 ``u_flow1`` and ``u_flow2``) and 24.36 um (between ``u_flow2`` and
 ``u_flow3``), and the north margin is 41.16 um (run 006). The top routes to
 TopMetal1, and its rails run on TopMetal1 and TopMetal2, joining the
-partitions' TopMetal1 pins from TopMetal2. The notch is a placement and
-routing blockage, and the abstract marks it free.
+partitions' TopMetal1 pins from TopMetal2. The TopMetal2 feeds of VDD_FLOW
+and VSS run in pairs of 12 um lines, 5.0 um apart, every 40 um, which keeps
+the kit's recommended rule TM2.bR (5.0 um beside a line wider than 5.0 um
+over a run of more than 50 um). The notch is a placement and routing
+blockage, and the abstract marks it free.
 
 Utilization is measured by the floorplan check script as standard-cell area
 over the area of the rows that are free for standard cells. A level meets

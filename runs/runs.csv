@@ -56,3 +56,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell count
 055,2026-12-25,ofp_top ofp_flow,make signoff,1.312,0.000,0.102,5,0,35253,756833,make signoff from a clean clone of 0096da1 in 181 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 157.01 mW; layouts byte-equal to run 052; every project check passes incl. hand-off SPEF within 1.3 ps and bench-accesses-mutant-109; CI 26 of 26 on a fresh clone; bench-long 0 refused; mutant proofs 11 passed 1 undecided (top2-14-use); release 2.1
 056,2026-12-25,ofp_top,sequencer mended and top implemented again,1.337,0.000,0.116,6,0,35276,758461,STATUS.RUN from the run state alone; bench-run-status passes and fails on release 2.1's sequencer; locked bench 16 of 16; top rebuilt from synthesis (partition byte-equal to 2.1); signoff --only figures recorded except power; clocks check figures for the integration guide; seed-2 draw 93.3/85.0 with the same survivors as run 054; new seed-1 survivor 101 proved by job top-101
 057,2026-12-25,ofp_top ofp_flow,make signoff,1.337,0.000,0.116,6,0,35276,758461,make signoff from a clean clone of b52d51f in 72 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); power 28.905 and 156.94 mW; every project check passes incl. bench-run-status and its old-sequencer input; CI 28 of 28; bench-long 0 refused; power recorded from the clone; release 2.2
+058,2026-12-26,ofp_top ofp_flow,feeds 5.0 um apart and make signoff,1.099,0.000,0.120,4,0,35276,758172,TopMetal2 feed pairs 4.0 to 5.0 um apart for the kit's recommended TM2.bR (59 gaps on release 2.2 which the kit's shielded check misses); own deck in sign-off fails release 2.2's top with 59 markers and passes the new one; make signoff from a clean clone of 380befb in 69 minutes: SIGNOFF PASS ofp_flow and every project check; top failed record only (setup 1.099 against recorded 1.337); figures recorded; CI 29 of 29
+059,2026-12-26,ofp_top ofp_flow,make signoff,1.099,0.000,0.120,4,0,35276,758172,make signoff from a clean clone of 2ac56d2 in 60 minutes: SIGNOFF PASS ofp_flow (29) and ofp_top (30 incl. levels goals record); own TopMetal2 deck passes at both levels; power 28.905 and 156.95 mW; every project check passes; layouts byte-equal to run 058; release 2.3
