@@ -54,11 +54,17 @@ Release 2.3 is released at commit ``2ac56d2``. It replaces release 2.2
 (``b52d51f``), whose top breaks the kit's recommended rule TM2.bR (run 058),
 as the signed-off release.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of ``1148873`` (this release with its documents)
+with an empty home, after ``make signoff``: ``29 passed, 0 failed`` in 11
+minutes 9 seconds, ``wide_space_cases`` among them. It also passed on
+``380befb`` (run 058).
+
 Not run here
 ------------
 
-CI, ``make bench-long`` and the mutant proof jobs did not run in this clone.
-CI ran on ``380befb`` (run 058), whose sources, flow and checks are these;
-the sources are release 2.2's, so bench-long and the proof jobs of run 057
-stand. The top's layout was not opened in the layout viewer beyond
+``make bench-long`` and the mutant proof jobs did not run again: the sources
+are release 2.2's, so those of run 057 stand. The top's layout was not opened in the layout viewer beyond
 the committed pictures.
